@@ -53,14 +53,79 @@ foreach inst [$block getInsts] {
     dict lappend flops $domain $inst
 }
 
+# KNOWN AFTER RESET
+# A flop with an asynchronous reset or set stays known after reset only if nothing unknown reaches
+# its data, clock or reset pins. Flops without reset, macro outputs and undriven nets start unknown,
+# and the taint is carried forward through every input pin but the scan data pin, which the scan
+# enable deselects in functional mode.
+set constant_nets {}
+foreach inst [$block getInsts] {
+    if {![string match *__conb_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set constant_nets [[$iterm getNet] getName] 1 }
+    }
+}
+
+proc has_reset {inst} {
+    global constant_nets
+    foreach pin {RESET_B SET_B} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL" && [$term getNet] ne "NULL" && ![dict exists $constant_nets [[$term getNet] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tainted {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([string match sky130_fd_sc_hd__sdf* [$master getName]] && ![has_reset $inst])} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tainted [$iterm getNet] }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driven 1 }
+    }
+    if {!$driven} { lappend tainted $net }
+}
+
+set unknown_nets {}
+while {[llength $tainted]} {
+    set next {}
+    foreach net $tainted {
+        if {[dict exists $unknown_nets [$net getName]]} continue
+        dict set unknown_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set tainted $next
+}
+
+proc known_after_reset {inst} {
+    global unknown_nets
+    set net [[$inst findITerm Q] getNet]
+    return [expr {[has_reset $inst] && $net ne "NULL" && ![dict exists $unknown_nets [$net getName]]}]
+}
+
 # UNITS
 # A synchronizer's first stage is followed at once by its second stage, so that the first stage
-# feeds nothing but the next flop of its synchronizer.
+# feeds nothing but the next flop of its synchronizer. The first stages are the stage1 registers of
+# sync_bits and reset_sync, named stage1_reg or stage1[N]_reg under their instance.
 proc units_of {insts} {
     set taken {}
     set units {}
     foreach inst $insts {
-        if {![string match */stage1* [$inst getName]]} continue
+        if {![regexp {/stage1(\\\[[0-9]+\\\])?_reg$} [$inst getName]]} continue
         set net [[$inst findITerm Q] getNet]
         set next ""
         foreach iterm [$net getITerms] {
@@ -124,6 +189,78 @@ foreach domain [dict keys $flops] {
     }
 }
 
+# CHAIN ENDS
+# The scan outputs are control outputs that must be known after reset. Each chain ends on a flop of
+# the best class its domain offers: a plain flop known after reset, a whole synchronizer known after
+# reset, any plain flop with a reset, any synchronizer with a reset. Within a class the flop with the
+# shortest way from the snake's own end to the scan output port is taken. A core chain without a flop
+# of the first class takes one from another core chain.
+proc end_class {unit} {
+    set last [lindex $unit end]
+    if {![has_reset $last]} { return 4 }
+    return [expr {([llength $unit] > 1) + 2 * ![known_after_reset $last]}]
+}
+
+proc distance {unit location} {
+    lassign [unit_location $unit] x y
+    return [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+}
+
+proc detour {block chain unit location} {
+    set box [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [expr {[distance $unit $location] + [distance $unit $port]}]
+}
+
+set ends {}
+set candidates {}
+dict for {chain units} $chains {
+    set location [unit_location [lindex $units end]]
+    set ranked {}
+    foreach unit $units {
+        set class [end_class $unit]
+        lappend ranked [list $class [detour $block $chain $unit $location] $unit]
+        if {$class == 0 && $chain in $core_chains} { lappend candidates [list $chain $unit] }
+    }
+    dict set ends $chain [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0]
+}
+set taken [lmap end [dict values $ends] {lindex $end 2}]
+set spare {}
+foreach entry $candidates {
+    if {[lindex $entry 1] ni $taken} { lappend spare $entry }
+}
+
+foreach chain $core_chains {
+    if {[lindex [dict get $ends $chain] 0] == 0 || [llength $spare] == 0} continue
+    set location [unit_location [lindex [dict get $chains $chain] end]]
+    set nearest [lindex [lsort -integer -index 0 [lmap entry $spare {
+        list [detour $block $chain [lindex $entry 1] $location] {*}$entry
+    }]] 0]
+    lassign $nearest way source unit
+    set units [dict get $chains $source]
+    dict set chains $source [lreplace $units [lsearch -exact $units $unit] [lsearch -exact $units $unit]]
+    dict set chains $chain [linsert [dict get $chains $chain] end $unit]
+    dict set ends $chain [list 0 $way $unit]
+    set spare [lsearch -all -inline -exact -not -index 1 $spare $unit]
+    puts [format "scan: chain %d takes %s from chain %d, %.0f um from its own end" $chain \
+        [[lindex $unit end] getName] $source [expr {[distance $unit $location] / $micron}]]
+}
+
+# A synchronizer does not start a chain either, so the first plain flop is moved ahead of it.
+dict for {chain units} $chains {
+    lassign [dict get $ends $chain] class way end
+    set position [lsearch -exact $units $end]
+    set units [linsert [lreplace $units $position $position] end $end]
+    set first [lsearch -exact [lmap unit $units {llength $unit}] 1]
+    if {$first > 0 && $first < [llength $units] - 1} {
+        set units [linsert [lreplace $units $first $first] 0 [lindex $units $first]]
+    }
+    dict set chains $chain $units
+    set kind [lindex {"plain, known after reset" "synchronizer, known after reset" "plain, reset"
+                      "synchronizer, reset" "no reset"} $class]
+    puts "scan: chain $chain ends on [[lindex $end end] getName] ($kind)"
+}
+
 # STITCH
 proc output_net {block inst} {
     set term [$inst findITerm Q]
@@ -140,6 +277,9 @@ dict for {chain units} $chains {
     set insts [concat {*}$units]
     if {[llength $insts] > $max_chain_length} {
         error "scan: chain $chain has [llength $insts] flops, more than $max_chain_length"
+    }
+    if {[regexp {/stage1(\\\[[0-9]+\\\])?_reg$} [[lindex $insts end] getName]]} {
+        error "scan: chain $chain ends on the synchronizer stage [[lindex $insts end] getName]"
     }
     set previous [[$block findBTerm scan_in\[$chain\]] getNet]
     foreach inst $insts {
