@@ -35,7 +35,7 @@ proc split_net {block net buffer_master cluster_size} {
                 set y [expr {$sum_y / [llength $group]}]
                 set name "[$net getName]_tree_$added"
                 set buffer [odb::dbInst_create $block $buffer_master $name]
-                set output [odb::dbNet_create $block $name]
+                set output [odb::dbNet_create $block ${name}_net]
                 [$buffer findITerm X] connect $output
                 foreach load $group {
                     set iterm [lindex $load 2]
