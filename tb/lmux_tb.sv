@@ -53,6 +53,7 @@ module lmux_tb;
   logic [31:0] apb_pwdata = '0;
   logic [31:0] apb_prdata;
   logic        apb_rst_done;
+  logic        scan_mode = 1'b0;
   logic [16:0] scan_out;
   logic        lane_clk [LANES];
   logic [15:0] lane_data [LANES];
@@ -75,7 +76,7 @@ module lmux_tb;
     .apb_prdata   (apb_prdata),
     .apb_rst_done (apb_rst_done),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (17'h00000),
     .scan_out     (scan_out),
     .lane0_clk    (lane_clk[0]),
@@ -996,6 +997,7 @@ module lmux_tb;
   int      lane_edges [LANES] = '{0, 0, 0, 0};
   int      lane_release_edges = 2;
   longint  core_release_cycle = 0;
+  realtime core_reset_at = 0.0;
   bit      counting = 0;
   longint  count_limit = 0;
   longint  lane_words [LANES] = '{0, 0, 0, 0};
@@ -1122,6 +1124,9 @@ module lmux_tb;
 
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
+      for (int l = 0; l < 2; l++)
+        if (link_valid[l] && $realtime > core_reset_at)
+          fail($sformatf("link %0d: word %h during a core reset", l, link_data[l]));
       monitor[0].reset();
       monitor[1].reset();
       gap_cycles[0].delete();
@@ -1445,6 +1450,7 @@ module lmux_tb;
   // RESETS
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
+    core_reset_at = $realtime;
     for (int L = 0; L < LANES; L++)
       quiet[L] = 1;
     board.core_reset($realtime);
@@ -2245,7 +2251,8 @@ module lmux_tb;
 
     // Microslices whose word counts are powers of two from 1 to 1024, so that each bit of a word count is once
     // the only one set: first 1,024 half words on lanes 1 and 2 and the series on lane 0, then 2,048 half
-    // words on lane 1 and the series on lane 3.
+    // words on lane 1 and the series on lane 3, last with every lane on the other link 1,024 half words on
+    // tag 6 of lanes 0 and 3 and the series on lane 2.
     apb_write(SLICE_LENGTH, 4000);
     write_map(MAP_RESET);
     for (int L = 0; L < LANES; L++) begin
@@ -2253,20 +2260,31 @@ module lmux_tb;
       source[L].plan = window_of(0);
     end
     marker_after();
-    for (int part = 0; part < 2; part++) begin
+    for (int part = 0; part < 3; part++) begin
       int span;
-      span = part == 0 ? 3 * WINDOW : 5 * WINDOW;
+      int series [3] = '{0, 3, 2};
+      span = part == 1 ? 5 * WINDOW : 3 * WINDOW;
       for (int L = 0; L < LANES; L++) begin
         source[L].restart();
         source[L].push_fill(24, 0);
       end
-      source[1].push_exact(7, part == 0 ? 1024 : 2048);
-      if (part == 0)
-        source[2].push_exact(7, 1024);
+      case (part)
+        0: begin
+          source[1].push_exact(7, 1024);
+          source[2].push_exact(7, 1024);
+        end
+        1: source[1].push_exact(7, 2048);
+        default: begin
+          source[0].push_exact(6, 1024);
+          source[3].push_exact(6, 1024);
+        end
+      endcase
       for (int k = 0; k <= 10; k++)
-        source[part == 0 ? 0 : 3].push_exact(k, k == 10 ? 3 : 1 << (9 - k));
+        source[series[part]].push_exact(k, k == 10 ? 3 : 1 << (9 - k));
       for (int L = 0; L < LANES; L++)
         source[L].pad_to(span);
+      if (part == 2)
+        write_map(~MAP_RESET);
       marker_after(span);
     end
     for (int L = 0; L < LANES; L++)
@@ -2557,6 +2575,39 @@ module lmux_tb;
                      slice, board.last_map, map));
   endtask
 
+  // A core reset that scan_mode ends within the core cycle. The reset clears every flop at once, so the links stay
+  // idle in scan mode, and scan_mode falling resets the core again before the release.
+  task automatic scan_cut_reset();
+    int count;
+    longint received;
+    count = 0;
+    while (!(monitor[0].state == LinkMonitor::BURST && monitor[1].state == LinkMonitor::BURST &&
+             monitor[0].burst_left >= 4 && monitor[1].burst_left >= 4 && link_valid[0] && link_valid[1]) &&
+           count < 5000) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (count == 5000)
+      fail("bench: the links never sent payload together before the scan cut");
+    @(posedge core_clk);
+    #1.0;
+    core_reset_assert();
+    #3.0;
+    scan_mode = 1'b1;
+    wait_cycles(40);
+    scan_mode = 1'b0;
+    #(RESET_MIN);
+    core_reset_release();
+    received = board.received;
+    wait_cycles(150);
+    marker_now(1);
+    slices(1);
+    wait_cycles(3);
+    wait_processed(model.closes - 1);
+    if (board.received == received)
+      fail("no traffic after the core reset that scan_mode cut short");
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     window_t plan;
@@ -2629,6 +2680,7 @@ module lmux_tb;
     for (int round = 0; round < reset_rounds; round++)
       for (int kind = 0; kind < 3; kind++)
         reset_round(kind, round * 40.0 + kind * 13.0 + 3.1);
+    scan_cut_reset();
 
     slices(2);
     drain();
