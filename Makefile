@@ -5,7 +5,7 @@ NUM_THREADS ?= 8
 
 export CHANNELS NUM_THREADS
 
-.PHONY: all test ci test-signoff test-model test-flow test-cases
+.PHONY: all test ci test-signoff test-model test-flow test-cases test-coverage
 all: flow
 
 # TEST
@@ -14,7 +14,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 test:
 	@pass=0; fail=0; \
-	for step in test-model test-flow test-signoff test-cases; do \
+	for step in test-model test-flow test-signoff test-cases test-coverage; do \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "test: $$step passed"; \
 	  else fail=$$((fail + 1)); echo "test: $$step FAILED"; fi; \
 	done; \
@@ -30,6 +30,8 @@ test-model:
 test-flow: flow-ci
 
 test-cases: flow-check-cases bench-bad
+
+test-coverage: bench-coverage bench-coverage-bad
 
 -include flow/flow.mk
 -include tb/bench.mk
