@@ -13,11 +13,10 @@ UTILIZATION_LIMIT ?= 68
 export FLOW_DIR FLOW_SOURCE CHECKS_DIR CHECKS_SOURCE UTILIZATION_LIMIT CHECK_PATCH
 
 CHECKS_OPENROAD := openroad -no_init -threads $(CHECKS_THREADS) -exit
-CHECKS_ALL := checks-clock-cts checks-clock checks-lanes checks-utilization checks-scan checks-four-state \
-              checks-four-state-final
+CHECKS_ALL := checks-clock-cts checks-clock checks-lanes checks-utilization checks-scan checks-four-state
 
 .PHONY: checks checks-clock checks-clock-cts checks-lanes checks-utilization checks-scan checks-four-state \
-        checks-four-state-final checks-cases
+        checks-cases checks-chain-cases
 
 # ALL
 # Every check runs, and the summary names the ones that failed.
@@ -76,15 +75,24 @@ IVERILOG := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 # The benches take the chain count from the width of scan_in in the netlist.
 scan_ports = $$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;/\1/p' $(1) | awk '{print $$1 + 1}')
 
+# Both simulations take a database from global placement on, or a netlist written from one, since
+# the chains are stitched after global placement. A netlist without scan flops is refused, because
+# its scan outputs are still tied off and would pass the four-state check unseen.
+define stitched_netlist
+	@mkdir -p $(dir $(2))
+	CHECK_DB=$(1) CHECK_NETLIST=$(2) $(CHECKS_OPENROAD) checks/netlist.tcl > $(basename $(2))_netlist.log 2>&1 \
+	    || { tail -20 $(basename $(2))_netlist.log; exit 1; }
+	@grep "^netlist:" $(basename $(2))_netlist.log
+	@grep -q "sky130_fd_sc_hd__sdf" $(2) \
+	    || { echo "netlist: $(1) holds no scan flops, so its chains are not stitched"; exit 1; }
+endef
+
 # SCAN SHIFT
-# The chains are stitched after global placement; their lengths are the flow's own report.
+# The chain lengths are the flow's own report.
 CHECKS_SCAN_DB ?= $(CHECKS_DB)
 SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
 checks-scan:
-	@mkdir -p $(CHECKS_DIR)/scan
-	CHECK_DB=$(CHECKS_SCAN_DB) CHECK_NETLIST=$(CHECKS_DIR)/scan/lmux.v \
-	    $(CHECKS_OPENROAD) checks/netlist.tcl > $(CHECKS_DIR)/scan/netlist.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/scan/netlist.log; exit 1; }
+	$(call stitched_netlist,$(CHECKS_SCAN_DB),$(CHECKS_DIR)/scan/lmux.v)
 	$(IVERILOG) -s scan_shift_tb -P scan_shift_tb.CHAINS=$(call scan_ports,$(CHECKS_DIR)/scan/lmux.v) \
 	    -o $(CHECKS_DIR)/scan/scan_shift.vvp $(SIM_MODELS) \
 	    $(CHECKS_DIR)/scan/lmux.v checks/scan_shift/scan_shift_tb.sv
@@ -94,25 +102,37 @@ checks-scan:
 	@grep -q "^SCAN PASS" $(CHECKS_DIR)/scan/scan_shift.log
 
 # FOUR-STATE RESET
-# The synthesized netlist by default; checks-four-state-final takes the netlist of the final layout,
-# where each scan output is driven by the last flop of its chain.
-FOUR_STATE_NETLIST ?= $(FLOW_DIR)/synth/lmux.v
-define four_state
-	@mkdir -p $(CHECKS_DIR)/four_state
-	CHECK_DB=$(1) CHECK_NETLIST=$(CHECKS_DIR)/four_state/$(2).v \
-	    $(CHECKS_OPENROAD) checks/netlist.tcl > $(CHECKS_DIR)/four_state/$(2)_netlist.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/four_state/$(2)_netlist.log; exit 1; }
-	$(IVERILOG) -s four_state_tb -P four_state_tb.CHAINS=$(call scan_ports,$(CHECKS_DIR)/four_state/$(2).v) \
-	    -o $(CHECKS_DIR)/four_state/$(2).vvp $(SIM_MODELS) \
-	    $(CHECKS_DIR)/four_state/$(2).v checks/four_state/four_state_tb.sv
-	vvp -n $(CHECKS_DIR)/four_state/$(2).vvp > $(CHECKS_DIR)/four_state/$(2).log 2>&1 \
-	    || { grep -v "^FATAL\|^ *Time:" $(CHECKS_DIR)/four_state/$(2).log; exit 1; }
-	@grep -v "finish called" $(CHECKS_DIR)/four_state/$(2).log
-	@grep -q "^FOUR-STATE PASS" $(CHECKS_DIR)/four_state/$(2).log
-endef
-
+# Each scan output is driven by the last flop of its chain.
+FOUR_STATE_DB ?= $(CHECKS_DB)
 checks-four-state:
-	$(call four_state,$(FOUR_STATE_NETLIST),synth)
+	$(call stitched_netlist,$(FOUR_STATE_DB),$(CHECKS_DIR)/four_state/lmux.v)
+	$(IVERILOG) -s four_state_tb -P four_state_tb.CHAINS=$(call scan_ports,$(CHECKS_DIR)/four_state/lmux.v) \
+	    -o $(CHECKS_DIR)/four_state/four_state.vvp $(SIM_MODELS) \
+	    $(CHECKS_DIR)/four_state/lmux.v checks/four_state/four_state_tb.sv
+	vvp -n $(CHECKS_DIR)/four_state/four_state.vvp > $(CHECKS_DIR)/four_state/four_state.log 2>&1 \
+	    || { grep -v "^FATAL\|^ *Time:" $(CHECKS_DIR)/four_state/four_state.log; exit 1; }
+	@grep -v "finish called" $(CHECKS_DIR)/four_state/four_state.log
+	@grep -q "^FOUR-STATE PASS" $(CHECKS_DIR)/four_state/four_state.log
 
-checks-four-state-final:
-	$(call four_state,$(CHECKS_DB),final)
+# BAD CHAINS
+# The scan and four-state cases alone, on the same database as the checks. Each patches the
+# database before its netlist is written and must fail with the line that it names.
+CHAIN_CASES := $(sort $(wildcard tests/cases/checks_scan_*.tcl tests/cases/checks_four_state_*.tcl))
+checks-chain-cases:
+	@failed=0; \
+	for case in $(CHAIN_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  pattern=$$(sed -n 's/^# expect: //p' $$case | head -1); \
+	  case $$name in checks_scan_*) target=checks-scan ;; *) target=checks-four-state ;; esac; \
+	  mkdir -p $(CHECKS_DIR)/cases/$$name; \
+	  $(MAKE) --no-print-directory -f checks/checks.mk $$target CHECKS_DIR=$(CHECKS_DIR)/cases/$$name \
+	      CHECK_PATCH=$$PWD/$$case > $(CHECKS_DIR)/cases/$$name/case.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q -- "$$pattern" $(CHECKS_DIR)/cases/$$name/case.log; then \
+	    echo "case $$name: fails as expected: $$(grep -m 1 -- "$$pattern" $(CHECKS_DIR)/cases/$$name/case.log)"; \
+	  else \
+	    echo "case $$name: NOT CAUGHT (exit $$status, looked for '$$pattern' in $(CHECKS_DIR)/cases/$$name/case.log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
