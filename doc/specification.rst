@@ -683,6 +683,40 @@ resets and scan enter on the west edge. Signals route on met1 to met4. The
 power grid is met4 vertical and met5 horizontal straps, with the met5 straps as
 the block's supply pins.
 
+LMUX is hardened as a single level. The units are kept apart in synthesis for
+reporting only, and the layout is one flat netlist with no partition inside
+it, so every path is timed in the block's own runs and no flat timing across a
+hierarchy applies.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit b2cefcf. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit message. The outline
+rests on the netlist that this RTL gives at 12 channels (``make flow-outline``
+on the synthesis of run place-12r):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells (with the six macros)
+     - 132,970, of which 24,389 flops
+   * - Cell area before scan
+     - 1.045 mm2
+   * - Scan flop increase, taps, tree allowance
+     - 0.154, 0.075 and 0.009 mm2
+   * - Macro area
+     - 1.520 mm2
+   * - Core at 46% and 5:1
+     - 5,519 x 1,104 um (5,516 x 1,104 um before rounding to sites and rows)
+   * - Die, with a 10 um margin for the pins
+     - 5,539 x 1,124 um
+
+The floorplan scripts take the core from these figures (CORE_WIDTH and
+CORE_HEIGHT), so the outline stays fixed while the RTL does.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -51,3 +51,11 @@ export REPAIR_MAX_FANOUT = 24
 export LATE_REPAIR_MARGIN = 0.05
 export LATE_REPAIR_TNS = 20
 export LATE_REPAIR_ITERATIONS = 600
+
+# CLOCK TREE
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_HOLD_MARGIN = 0.1
+

@@ -12,7 +12,7 @@ YOSYS := yosys
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: flow flow-synth flow-floorplan flow-pdn flow-global flow-place flow-repair flow-report \
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-global flow-place flow-repair flow-cts flow-report \
         flow-ci flow-early flow-checks flow-check-cases flow-picture flow-outline FORCE
 all: flow
 ci: flow-ci
@@ -24,6 +24,7 @@ flow-pdn: $(FLOW_DIR)/3_pdn.odb
 flow-global: $(FLOW_DIR)/4_1_global.odb
 flow-place: $(FLOW_DIR)/4_place.odb
 flow-repair: $(FLOW_DIR)/4_3_repair.odb
+flow-cts: $(FLOW_DIR)/5_cts.odb
 flow-report: $(FLOW_DIR)/reports/4_3_repair/func/figures.txt $(FLOW_DIR)/reports/4_3_repair/shift/figures.txt
 
 # CONTENT STAMPS
@@ -46,6 +47,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl,STRAP_WIDTH MET4_PITCH MET5_PITCH,floorplan
 $(eval $(call stamp,global,flow/place_global.tcl flow/read_registers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/rc.tcl $(SDC_FILE),PLACE_DENSITY GPL_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_MAX_CHAIN,pdn))
 $(eval $(call stamp,place,flow/place_detail.tcl flow/fanout_tree.tcl,REPAIR_MAX_FANOUT,global))
 $(eval $(call stamp,repair,flow/place_repair.tcl,REPAIR_MAX_FANOUT LATE_REPAIR_MARGIN LATE_REPAIR_TNS LATE_REPAIR_ITERATIONS,place))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILE),CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_HOLD_MARGIN REPAIR_MAX_FANOUT LATE_REPAIR_MARGIN LATE_REPAIR_TNS LATE_REPAIR_ITERATIONS,repair))
 $(eval $(call stamp,report_global,flow/report.tcl,,global))
 $(eval $(call stamp,report_place,flow/report.tcl,,place))
 $(eval $(call stamp,report_repair,flow/report.tcl,,repair))
@@ -80,6 +82,9 @@ $(FLOW_DIR)/4_place.odb: $(STAMPS)/place.sha | $(FLOW_DIR)/4_1_global.odb
 
 $(FLOW_DIR)/4_3_repair.odb: $(STAMPS)/repair.sha | $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) flow/place_repair.tcl > $(LOGS)/4_3_repair.log 2>&1 || { tail -20 $(LOGS)/4_3_repair.log; exit 1; }
+
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.sha | $(FLOW_DIR)/4_3_repair.odb
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
 
 # TIMING REPORTS
 # One session for each mode, with ss for setup and ff for hold.
