@@ -272,6 +272,7 @@ proc output_net {block inst} {
     return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set report [open $env(FLOW_DIR)/reports/scan_chains.txt w]
 dict for {chain units} $chains {
     set insts [concat {*}$units]
@@ -310,7 +311,16 @@ dict for {chain units} $chains {
         }
         odb::dbNet_destroy $net
     }
-    $port connect $previous
+
+    # A buffer beside the last flop drives the port, so that the wire to the port, which can cross
+    # the die, does not load the flop's own paths.
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation {*}[[lindex $insts end] getLocation]
+    $buffer setPlacementStatus PLACED
+    $port connect $port_net
     puts $report "chain $chain [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]"
 }
 close $report
