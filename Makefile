@@ -37,3 +37,13 @@ test-coverage: bench-coverage bench-coverage-bad
 -include tb/bench.mk
 -include checks/checks.mk
 -include handoff/handoff.mk
+
+# SIGN-OFF
+# The flow from RTL to GDS, the whole sign-off on its result, then the checks that sign-off does not make.
+# Both parts run even if the first fails.
+.PHONY: signoff
+signoff: flow-gds
+	@status=0; \
+	signoff run signoff/lmux.toml || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
+	exit $$status

@@ -720,20 +720,38 @@ CORE_HEIGHT), so the outline stays fixed while the RTL does.
 Clock tree
 ~~~~~~~~~~
 
-The core clock enters on the west edge and must reach a 4.7 mm strip whose
-middle row blocks met1 to met4. We pre-place a trunk of clkbuf_16 about every
-1.2 mm on met3 and met4. It splits at the west end into a south and a north
-trunk, each of which runs along its band to the strip centre and splits there
-east and west. The tree builder makes one tap level and the leaves under it.
-The budget at ss is 2.7 ns of trunk, 0.4 ns of tap and 0.6 ns of clock gate and
-leaf, or 3.7 ns of insertion against the 4.0 ns limit, and 0.4 ns of
-structural skew, since 5% derates on about 2.4 ns of unshared path add about
-0.24 ns against the 0.7 ns limit.
+The core clock enters on the west edge and must reach every sink of a
+5.5 mm strip whose middle row blocks met1 to met4. The flow pre-places a trunk
+of clkbuf_16 (``flow/clock_trunk.tcl``). A root buffer at the pin feeds a south
+and a north trunk, each of which runs along its band through one repeater to
+the strip centre. There it splits west and east to the quarter points, where
+one buffer for each of two taps drives the tree that the tree builder grows
+around that tap's sinks. Every sink thus sees the same five trunk buffers and
+about 4.8 mm of trunk. A trunk buffer drives one segment only, because a
+clkbuf_16 with two 1.4 mm segments took 1.05 ns at ss against 0.6 ns with one.
+Sinks go to the nearest tap of their band.
 
-Each lane clock drives its 17 capture flops through a root buffer and one
-level (about 0.65 ns at ss) and its FIFO storage from a second branch. The lane
-hold check binds at ss, where the clock path grows more than the short data
-path, so lane clock insertion minus data path delay stays under 0.5 ns at ss.
+The taps carry from 39 to 4,900 sinks, so the tree builder's trees differ in
+depth. After the trees are built, each tap whose mean latency is early gets a
+chain of clkbuf_16 beside its trunk buffer, and each SRAM clock pin a chain
+beside the pin, until its mean meets the latest tap's
+(``flow/clock_balance.tcl``). The row clock gates of the link table are
+sdlclkp_4, because the smallest gate took 2.2 ns at ss on a row's nine
+scattered flops.
+
+The plan budgeted 2.7 ns of trunk, 0.4 ns of tap and 0.6 ns of gate and leaf,
+or 3.7 ns of insertion against the 4.0 ns limit, and 0.4 ns of structural
+skew. The built trunk takes about 3.0 ns to the tap outputs at ss, and the
+trees under the taps another 2.2 to 2.6 ns, so the limit of 4.0 ns is not met
+(see the run records). Skew is set by the gated rows, whose flops come up to
+0.6 ns after the ungated flops of their tap.
+
+Each lane clock drives its 17 capture flops directly from a root buffer beside
+the lane pins, and its FIFO storage and the rest of the lane's registers from a
+second buffer on the same root net, under which the tree builder grows a small
+tree. The lane hold check binds at ss, where the clock path grows more than the
+short data path, so lane clock insertion minus data path delay stays under
+0.5 ns at ss. The APB clock gets a tree of its own.
 
 Budgets
 -------

@@ -58,4 +58,7 @@ export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_HOLD_MARGIN = 0.1
+export CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BALANCE_STEP = 0.22
+export CTS_BALANCE_ROUNDS = 3
 

@@ -40,6 +40,11 @@ clock_tree_synthesis -clk_nets $::tree_nets -root_buf $env(CTS_ROOT_BUFFER) -buf
     -sink_clustering_enable -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER) -apply_ndr none
 detailed_placement
+
+# BALANCING
+set_propagated_clock [all_clocks]
+source $env(FLOW_SOURCE)/clock_balance.tcl
+detailed_placement
 check_placement -verbose
 write_db $env(FLOW_DIR)/5_1_tree.odb
 
