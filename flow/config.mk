@@ -62,3 +62,12 @@ export CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BALANCE_STEP = 0.22
 export CTS_BALANCE_ROUNDS = 3
 
+# ROUTING
+# A study may set GRT_ALLOW_CONGESTION = 1 to carry global-route overflow into detailed routing.
+export GRT_ALLOW_CONGESTION = 0
+# Repair after global route is bounded like the one after legalization.
+export GRT_SETUP_MARGIN = 0.05
+export GRT_HOLD_MARGIN = 0.0
+export GRT_REPAIR_ITERATIONS = 600
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -1,0 +1,52 @@
+.PHONY: flow-groute flow-route flow-fill flow-final flow-gds flow-stream-case
+flow-groute: $(FLOW_DIR)/6_1_groute.odb
+flow-route: $(FLOW_DIR)/6_2_route.odb
+flow-fill: $(FLOW_DIR)/6_3_fill.odb
+flow-final: $(FLOW_DIR)/final/$(DESIGN_NAME).odb
+flow-gds: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+
+# STAMPS
+STREAM_LEFS := $(TECH_LEF) $(SC_LEF) $(foreach m,$(SRAM_MACROS),$(FLOW_DIR)/views/$(m).lef)
+STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+STREAM_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+$(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
+$(eval $(call stamp,route,flow/route_detail.tcl,DIODE_CELL,groute))
+$(eval $(call stamp,fill,flow/fill.tcl,FILL_CELLS,route))
+$(eval $(call stamp,final,flow/final.tcl,FILL_CELLS TAP_CELL,fill))
+$(eval $(call stamp,gds,flow/stream.py $(STREAM_GDS) $(STREAM_TECH),,final))
+
+# STAGES
+$(FLOW_DIR)/6_1_groute.odb: $(STAMPS)/groute.sha | $(FLOW_DIR)/5_cts.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/route_global.tcl > $(LOGS)/6_1_groute.log 2>&1 || { tail -20 $(LOGS)/6_1_groute.log; exit 1; }
+	@scripts/sdc_matches.sh $(LOGS)/6_1_groute.log
+
+$(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.sha | $(FLOW_DIR)/6_1_groute.odb
+	$(OPENROAD) flow/route_detail.tcl > $(LOGS)/6_2_route.log 2>&1 || { tail -20 $(LOGS)/6_2_route.log; exit 1; }
+
+$(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.sha | $(FLOW_DIR)/6_2_route.odb
+	$(OPENROAD) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1 || { tail -20 $(LOGS)/6_3_fill.log; exit 1; }
+
+$(FLOW_DIR)/final/$(DESIGN_NAME).odb: $(STAMPS)/final.sha | $(FLOW_DIR)/6_3_fill.odb
+	$(OPENROAD) flow/final.tcl > $(LOGS)/6_4_final.log 2>&1 || { tail -20 $(LOGS)/6_4_final.log; exit 1; }
+
+$(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(STAMPS)/gds.sha | $(FLOW_DIR)/final/$(DESIGN_NAME).odb
+	$(PYTHON_EXE) flow/stream.py --top $(DESIGN_NAME) --tech $(STREAM_TECH) \
+	    --def $(FLOW_DIR)/final/$(DESIGN_NAME).def --out $@ \
+	    --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --macro $(SRAM_MACROS) > $(LOGS)/6_5_gds.log 2>&1 || { tail -20 $(LOGS)/6_5_gds.log; exit 1; }
+	@tail -4 $(LOGS)/6_5_gds.log
+
+# STREAM CHECK CASE
+# The stream must fail on a DEF whose via no LEF defines, as a lost LEF path would leave it.
+flow-stream-case:
+	@mkdir -p $(FLOW_DIR)/cases
+	@if $(PYTHON_EXE) flow/stream.py --top stream_case --tech $(STREAM_TECH) --def tests/cases/stream_via_lost.def \
+	        --out $(FLOW_DIR)/cases/stream_via_lost.gds --lef $(TECH_LEF) $(SC_LEF) \
+	        --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --macro sky130_fd_sc_hd__inv_1 \
+	        > $(FLOW_DIR)/cases/stream_via_lost.log 2>&1; then \
+	    echo "case stream_via_lost.def: NOT CAUGHT (stream passed)"; exit 1; \
+	elif grep -q "stream: ERROR the GDS places" $(FLOW_DIR)/cases/stream_via_lost.log; then \
+	    echo "case stream_via_lost.def: fails as expected (lost via)"; \
+	else \
+	    echo "case stream_via_lost.def: NOT CAUGHT, see $(FLOW_DIR)/cases/stream_via_lost.log"; exit 1; \
+	fi

@@ -1,0 +1,40 @@
+source $env(FLOW_SOURCE)/load.tcl
+read_db $env(FLOW_DIR)/6_1_groute.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+source $env(FLOW_SOURCE)/rc.tcl
+set reports $env(FLOW_DIR)/reports
+file mkdir $reports
+
+# DETAILED ROUTE
+# The thread count comes from the command line of openroad.
+set route_args [list -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouting after a repair costs a full pass of the router, so it runs only if violations remain.
+set antenna_nets [check_antennas -report_file $reports/antenna_route_before.rpt]
+puts "antenna nets after detailed route: $antenna_nets"
+if {$antenna_nets > 0} {
+    repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $reports/antenna_route.rpt]
+puts "antenna nets after repair: $antenna_nets"
+
+# CHECKS
+set violations [drt::detailed_route_num_drvs]
+puts "router violations: $violations"
+if {$violations > 0} {
+    write_db $env(FLOW_DIR)/6_2_route-failed.odb
+    error "detailed route left $violations violations, see $reports/route_drc.rpt"
+}
+if {![design_is_routed -verbose]} {
+    write_db $env(FLOW_DIR)/6_2_route-failed.odb
+    error "detailed route left unrouted nets"
+}
+
+report_design_area
+write_db $env(FLOW_DIR)/6_2_route.odb

@@ -1,0 +1,78 @@
+source $env(FLOW_SOURCE)/load.tcl
+read_db $env(FLOW_DIR)/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+source $env(FLOW_SOURCE)/rc.tcl
+set_dont_use $env(DONT_USE_CELLS)
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+file mkdir $env(FLOW_DIR)/reports
+
+# ROUTING CAPACITY
+# No reserve on any layer. The closing notes' 0.45, 0.35 and 0.1 left 34,000 gcells of overflow after
+# eight rounds here, in the dense cluster above the last bank and in nets that detour round the macro
+# row, which blocks met1 to met4. After 50 rounds, 0.1 on met1 and met2 left 386 and no reserve left 123.
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0
+}
+
+# GLOBAL ROUTE
+# The stage fails on any overflow that is left. GRT_ALLOW_CONGESTION = 1 lets a study carry it on to
+# the detailed router, which then has to clear it; the count is printed and the report kept either way.
+proc route_checked {report args} {
+    if {$::env(GRT_ALLOW_CONGESTION)} {
+        lappend args -allow_congestion
+    }
+    file delete $report
+    global_route -congestion_report_file $report {*}$args
+    set congested 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set congested [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    puts "global route: $congested congested gcells, see $report"
+    if {$congested > 0 && !$::env(GRT_ALLOW_CONGESTION)} {
+        write_db $::env(FLOW_DIR)/6_1_groute-failed.odb
+        error "global route left $congested congested gcells"
+    }
+}
+
+set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+route_checked $env(FLOW_DIR)/reports/congestion.rpt -verbose
+
+# TIMING REPAIR
+# Same bars as placement, so that flops and clock gates keep their size and the tree stays intact.
+# repair_design is left to the earlier stages: here it stalled at 113,000 of 143,000 nets, as it did
+# before the tree, with each change rerouted. GRT_REPAIR_ITERATIONS = 0 skips this step in a study.
+set_dont_use {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set_max_fanout $env(REPAIR_MAX_FANOUT) [current_design]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {$env(GRT_REPAIR_ITERATIONS) > 0} {
+    repair_timing -setup -hold -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
+        -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+
+    global_route -start_incremental
+    detailed_placement
+    route_checked $env(FLOW_DIR)/reports/congestion_repair.rpt -end_incremental
+}
+
+# ANTENNAS
+check_antennas -report_file $env(FLOW_DIR)/reports/antenna_groute_before.rpt
+set antenna_args {}
+if {$env(GRT_ALLOW_CONGESTION)} {
+    set antenna_args -allow_congestion
+}
+repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30 {*}$antenna_args
+check_placement -verbose
+check_antennas -report_file $env(FLOW_DIR)/reports/antenna_groute.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $env(FLOW_DIR)/6_1_groute.odb
