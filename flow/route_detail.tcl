@@ -8,8 +8,8 @@ file mkdir $reports
 
 # DETAILED ROUTE
 # The thread count comes from the command line of openroad.
-set route_args [list -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
