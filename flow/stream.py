@@ -47,8 +47,8 @@ def merge_layouts(layout, top_name, gds_files):
 
 def count_def_vias(def_file):
     """Vias placed by the NETS and SPECIALNETS sections, with DO arrays expanded."""
-    count = 0
-    in_nets = False
+    counts = {"NETS": 0, "SPECIALNETS": 0}
+    section = None
     names = set()
     via_pattern = re.compile(r"\)\s+([^\s()+;]+)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?")
     with open(def_file) as handle:
@@ -56,21 +56,21 @@ def count_def_vias(def_file):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("NETS", "SPECIALNETS"):
-                in_nets = True
+            if words[0] in counts:
+                section = words[0]
                 continue
-            if words[0] == "END" and len(words) > 1 and words[1] in ("NETS", "SPECIALNETS"):
-                in_nets = False
+            if words[0] == "END" and len(words) > 1 and words[1] in counts:
+                section = None
                 continue
-            if not in_nets or ")" not in line:
+            if section is None or ")" not in line:
                 continue
             for match in via_pattern.finditer(line):
                 name = match.group(1)
                 if name in ("RECT", "NEW", "MASK", "VIRTUAL", "SHAPE") or name.isdigit():
                     continue
                 names.add(name)
-                count += int(match.group(2) or 1) * int(match.group(3) or 1)
-    return count, names
+                counts[section] += int(match.group(2) or 1) * int(match.group(3) or 1)
+    return counts, names
 
 
 def check(gds_file, top_name, def_file, macros):
@@ -99,7 +99,8 @@ def check(gds_file, top_name, def_file, macros):
             errors.append(f"{macro} has no layout")
 
     # Every via of the DEF is a placed via cell with cut shapes in the GDS.
-    def_vias, def_via_names = count_def_vias(def_file)
+    def_counts, def_via_names = count_def_vias(def_file)
+    def_vias = sum(def_counts.values())
     gds_vias = 0
     for name, number in used.items():
         if not name.startswith(VIA_PREFIX):
@@ -116,11 +117,12 @@ def check(gds_file, top_name, def_file, macros):
     missing = {name for name in def_via_names if layout.cell(VIA_PREFIX + name) is None}
     if missing:
         errors.append(f"vias of the DEF without a cell: {sorted(missing)[:10]}")
-    print(f"stream: {def_vias} vias in the DEF, {gds_vias} via cells placed in {top_name}")
+    print(f"stream: {def_counts['NETS']} signal and {def_counts['SPECIALNETS']} supply vias in the DEF, "
+          f"{gds_vias} via cells placed in {top_name}")
     if gds_vias != def_vias:
         errors.append(f"the GDS places {gds_vias} vias and the DEF {def_vias}")
-    if def_vias == 0:
-        errors.append("the DEF has no vias")
+    if def_counts["NETS"] == 0:
+        errors.append("the DEF has no signal vias, so it is not routed")
 
     print(f"stream: {len(used)} cells placed, " + ", ".join(f"{macro} x{used.get(macro, 0)}" for macro in macros))
     return errors
