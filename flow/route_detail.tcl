@@ -17,7 +17,11 @@ detailed_route {*}$route_args
 set antenna_nets [check_antennas -report_file $reports/antenna_route_before.rpt]
 puts "antenna nets after detailed route: $antenna_nets"
 if {$antenna_nets > 0} {
-    repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    set antenna_args {}
+    if {$env(GRT_ALLOW_CONGESTION)} {
+        set antenna_args -allow_congestion
+    }
+    repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30 {*}$antenna_args
     check_placement -verbose
     detailed_route {*}$route_args
 }
