@@ -42,8 +42,8 @@ route_checked $env(FLOW_DIR)/reports/congestion.rpt -verbose
 
 # TIMING REPAIR
 # Same bars as placement, so that flops and clock gates keep their size and the tree stays intact.
-# repair_design is left to the earlier stages: here it stalled at 113,000 of 143,000 nets, as it did
-# before the tree, with each change rerouted. GRT_REPAIR_ITERATIONS = 0 skips this step in a study.
+# repair_design is left to the earlier stages, since here it stopped advancing at 113,000 of 143,000
+# nets, as it did before the tree. GRT_REPAIR_ITERATIONS = 0 skips this step in a study.
 set_dont_use {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set_max_fanout $env(REPAIR_MAX_FANOUT) [current_design]
 estimate_parasitics -global_routing

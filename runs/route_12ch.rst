@@ -43,8 +43,8 @@ Timing repair and antennas
 
 With global-route parasitics the unbalanced tree read -3.93 ns setup and
 -4.07 ns hold, against -0.59 ns and +0.30 ns from placement estimates.
-``repair_design`` at this point stalled at 113,000 of 143,000 nets, with each
-change rerouted, so it was taken out of the stage, and route-12a ran with
+``repair_design`` at this point stopped advancing at 113,000 of 143,000 nets
+for several minutes, so it was taken out of the stage, and route-12a ran with
 ``GRT_REPAIR_ITERATIONS=0``. Timing repair after global route therefore has
 not been run on lmux yet.
 
@@ -62,23 +62,26 @@ after repair               8                  8
 Detailed route
 --------------
 
-The router's pin access took 7 min 47 s. Its first round had reached 10% of
-the die after 5 min 18 s at 4.9 GB, so the whole run takes well over an hour.
-Its result and the fill, final and GDS stages that follow it are not in this
-record.
+The router's pin access took 7 min 47 s. Its first round covered 10% of the
+die in 5 min 18 s (4.9 GB) and 20% in 17 min 26 s (7.7 GB), so that round
+alone takes over an hour and the whole run several. That run was stopped
+there and started again, because its antenna repair after routing did not
+yet pass on the study's congestion allowance and might have stopped the
+stage after the first pass. Its result, the fill, final and GDS stages that follow it, the
+antenna count after detailed route and the DRC count are not in this record.
 
 Stage times
 -----------
 
-==========================  ===========  ===========
-stage                       wall time    peak memory
-==========================  ===========  ===========
-global route and antennas   17 min       3.2 GB
-detailed route              running      6.4 GB so far
-fill                        44 s         2.8 GB
-final database and DEF      19 s         0.7 GB
-stream to GDS               16 s         0.7 GB
-==========================  ===========  ===========
+==========================  ============  ========================
+stage                       wall time     peak memory
+==========================  ============  ========================
+global route and antennas   17 min        3.2 GB
+detailed route              over 1 hour   7.7 GB at 20% of round 1
+fill                        44 s          2.8 GB
+final database and DEF      19 s          0.7 GB
+stream to GDS               16 s          0.7 GB
+==========================  ============  ========================
 
 The last three were timed on the global-routed database. The stream check
 read the GDS back with the top cell ``lmux``, four ``sky130_sram_2kbyte`` and
