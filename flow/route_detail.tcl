@@ -21,6 +21,7 @@ if {$antenna_nets > 0} {
     if {$env(GRT_ALLOW_CONGESTION)} {
         set antenna_args -allow_congestion
     }
+    set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
     repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30 {*}$antenna_args
     check_placement -verbose
     detailed_route {*}$route_args
