@@ -29,7 +29,9 @@ export CORE_HEIGHT = 1104
 export CORE_MARGIN = 10
 export MACRO_CHANNEL = 70
 export MACRO_HALO = 4
-export MACRO_TOP_OFFSET = 1.0
+# The SRAMs' top-edge pins reach 1.06 um into the macro. At 1.0 their foot lay in the gcell row
+# below the grid line, which the macro fills, and global route kept about 100 gcells of overflow there.
+export MACRO_TOP_OFFSET = 1.5
 
 # POWER GRID
 export STRAP_WIDTH = 1.6
@@ -70,4 +72,6 @@ export GRT_SETUP_MARGIN = 0.05
 export GRT_HOLD_MARGIN = 0.0
 export GRT_REPAIR_ITERATIONS = 600
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
+# A study may stop the detailed router after this many rounds; 0 routes to the end.
+export DRT_END_ITERATION = 0
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -10,7 +10,7 @@ STREAM_LEFS := $(TECH_LEF) $(SC_LEF) $(foreach m,$(SRAM_MACROS),$(FLOW_DIR)/view
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 $(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
-$(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DIODE_CELL,groute))
+$(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DRT_END_ITERATION DIODE_CELL,groute))
 $(eval $(call stamp,fill,flow/fill.tcl,FILL_CELLS,route))
 $(eval $(call stamp,final,flow/final.tcl,FILL_CELLS TAP_CELL,fill))
 $(eval $(call stamp,gds,flow/stream.py $(STREAM_GDS) $(STREAM_TECH),,final))

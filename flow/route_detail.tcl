@@ -10,13 +10,19 @@ file mkdir $reports
 # The thread count comes from the command line of openroad.
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+# A study may stop the router after DRT_END_ITERATION rounds, at about 85 minutes of eight threads
+# for the first. Its violations are then kept and counted, and no antenna reroute follows.
+set study [expr {$env(DRT_END_ITERATION) > 0}]
+if {$study} {
+    lappend route_args -droute_end_iter $env(DRT_END_ITERATION)
+}
 detailed_route {*}$route_args
 
 # ANTENNAS
 # Rerouting after a repair costs a full pass of the router, so it runs only if violations remain.
 set antenna_nets [check_antennas -report_file $reports/antenna_route_before.rpt]
 puts "antenna nets after detailed route: $antenna_nets"
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && !$study} {
     set antenna_args {}
     if {$env(GRT_ALLOW_CONGESTION)} {
         set antenna_args -allow_congestion
@@ -32,11 +38,13 @@ puts "antenna nets after repair: $antenna_nets"
 # CHECKS
 set violations [drt::detailed_route_num_drvs]
 puts "router violations: $violations"
-if {$violations > 0} {
+if {$violations > 0 && $study} {
+    puts "study: $violations router violations left after $env(DRT_END_ITERATION) rounds"
+} elseif {$violations > 0} {
     write_db $env(FLOW_DIR)/6_2_route-failed.odb
     error "detailed route left $violations violations, see $reports/route_drc.rpt"
 }
-if {![design_is_routed -verbose]} {
+if {![design_is_routed -verbose] && !$study} {
     write_db $env(FLOW_DIR)/6_2_route-failed.odb
     error "detailed route left unrouted nets"
 }

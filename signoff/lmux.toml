@@ -2,13 +2,15 @@ include = "signoff/lmux.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a run on another folder sets it with -D flow=FOLDER.
 [vars]
 sram = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/lmux.v"
-odb = "build/flow/final/lmux.odb"
-gds = "build/flow/final/lmux.gds"
+synth = "$flow/synth/lmux.v"
+odb = "$flow/final/lmux.odb"
+gds = "$flow/final/lmux.gds"
 
 # MODES
 [[mode]]
@@ -33,14 +35,14 @@ load_ff = 20
 # Liberty only, which every corner then reads, and the SDC gives the SRAMs their 10% derate for it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds = "$sram/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 lib = { typical = "$sram/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["$sram/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "$sram/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib = { typical = "$sram/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["$sram/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
