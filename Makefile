@@ -29,7 +29,7 @@ test-model:
 
 test-flow: flow-ci
 
-test-cases: flow-check-cases bench-bad
+test-cases: flow-check-cases flow-stream-case bench-bad
 
 test-coverage: bench-coverage bench-coverage-bad
 
