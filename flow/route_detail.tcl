@@ -10,11 +10,12 @@ file mkdir $reports
 # The thread count comes from the command line of openroad.
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-# A study may stop the router after DRT_END_ITERATION rounds, at about 85 minutes of eight threads
-# for the first. Its violations are then kept and counted, and no antenna reroute follows.
+# A study may stop the router after DRT_END_ITERATION rounds; the first took 61 minutes on 14 threads.
+# Its violations are then kept and counted, and no antenna reroute follows. The router counts its
+# rounds from 0, so -droute_end_iter 1 runs two.
 set study [expr {$env(DRT_END_ITERATION) > 0}]
 if {$study} {
-    lappend route_args -droute_end_iter $env(DRT_END_ITERATION)
+    lappend route_args -droute_end_iter [expr {$env(DRT_END_ITERATION) - 1}]
 }
 detailed_route {*}$route_args
 

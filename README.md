@@ -8,12 +8,17 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Placed layout](runs/lmux_placed.png)
+![Global-routed placement of route-12b](runs/lmux_route12b.png)
 
-LMUX is not signed off. The RTL, the testbench, the constraints and the flow
-through detailed placement are in place. The clock tree, routing, GDS and the
-full sign-off run are the next pass. The figures below come from commit
-d7c662f (the last RTL change) and name the run that gave them (see `runs/runs.csv`).
+Cells (blue), SRAMs (grey) and channel blockages (tan) of route-12b after global route, drawn by `scripts/picture.sh`.
+
+LMUX is not signed off. The RTL is frozen (see the specification, Outline at
+RTL freeze), and the flow has every stage from RTL to GDS. The first pass,
+route-12b (`runs/route_12b.rst`), skipped timing repair after global route and
+reached the end of the detailed router's first round, with 476,663 violations
+left, but no routed database or GDS within its session, so the whole sign-off
+has not run yet. The figures below name the run that gave them (see
+`runs/runs.csv`).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
@@ -23,19 +28,20 @@ d7c662f (the last RTL change) and name the run that gave them (see `runs/runs.cs
 | workload drained | 100% | 100.00% | bench `test=workload` |
 | workload slices | at least 16 | 20 | bench `test=workload` |
 | workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`; reference model 290 |
-| coverage of the RTL | 90% of lines and of branches | 99.66% of lines, 98.95% of branches (not yet in CI) | `signoff run --only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open, one short), 19 of 20 | `signoff run --only mutants` |
+| coverage of the RTL | 90% of lines and of branches | 99.40% of lines, 98.86% of branches | `make bench-coverage`, CI |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants`, CI |
 | cells after synthesis | 105,000 logic cells (1.5 x 70,000) | 124,350 logic cells, 132,873 in all (open) | synth-12 |
-| placed setup WNS at ss, func | no worse than -0.60 ns | -0.503 ns | place-12r |
-| placed setup WNS at ss, shift | no worse than -0.60 ns | +1.303 ns | place-12r |
-| placed hold WNS at ff | not negative | +0.045 ns func, +0.047 ns shift | place-12r |
-| core outline | 46% starting utilization, about 5:1 | 5,519 x 1,104 um, 47.7% after placement | place-12c |
-| early sign-off on the placed database | lock, sdc, constrained, exceptions, taps | lock, sdc, constrained, exceptions and placement pass | CI |
-| CI wall time | about 20 minutes | 34 min 30 s without mutants (commit 6a3afb0); the mutants add about 9 min | CI |
-| core clock skew, insertion | 0.7 ns, 4.0 ns | not built yet | |
-| lane capture window, spread | met at both corners, 0.6 ns | not built yet | |
-| static IR drop | 3% per rail | not built yet | |
-| setup and hold at all corners, DRC, LVS | sign-off | not built yet | |
+| core outline | 46% starting utilization, about 5:1 | 5,519 x 1,104 um core, 5,539 x 1,124 um die | place-12r |
+| core clock insertion at ss | at most 4.0 ns (plan 3.7) | 6.15 ns latest, 5.24 ns mean (open) | route-12b, after the tree |
+| core clock skew at ss | at most 0.7 ns derated (plan 0.4 structural) | 1.97 ns derated, 1.79 ns structural (open) | route-12b, after the tree |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | met, worst setup margin 1.25 ns, hold 0.83 ns, spread 0.595 ns | route-12b, after the tree |
+| lane clock minus data at ss | under 0.5 ns | 0.264 ns worst | route-12b, after the tree |
+| setup WNS at ss after the tree | | -0.66 ns func, TNS -302 ns | route-12b |
+| global route overflow | none | 87 in one gcell (route-12b, no reserve; 232 in 120 gcells with the SRAM tops at 1.0 um) | route-12b |
+| setup WNS at ss after global route | | -14.54 ns without repair (route-12b); -2.50 ns after 1,568 repair moves (stopped run) | route-12b |
+| detailed route violations | none | 476,663 after round 0 of 14 threads, 61 min | route-12b |
+| setup and hold at all corners, IR drop, DRC, LVS | sign-off | not run: no routed database yet | |
+| CI wall time | about 20 minutes | 95 min on a loaded machine (commit eebaa9f, niced beside a 14-thread router); 34 min 30 s unloaded at commit 6a3afb0 before the mutants and coverage joined | CI dry run |
 
 Every open item stands in `signoff/pending` with its figure or cause.
 
@@ -48,12 +54,16 @@ Known weaknesses, found by the bench and the layout runs:
   it. The workload is not affected.
 - The synthesized netlist is almost four times the 35,000-cell estimate (see
   the specification, Channel count), and the sign-off size check fails.
-- The placed timing uses ideal clocks. The stock clock tree on a scratch copy
-  of the placement gave 8.2 ns of insertion and 2.0 ns of derated skew, and
-  lane hold misses at ss, which is why the plan draws a pre-placed trunk and
-  small lane trees (design review R8 and R9); neither is built yet.
-- The scan chains end on flops without reset, so the four-state simulation of
-  a stitched netlist shows unknown scan outputs in functional mode.
+- The core clock misses both its limits. The trunk alone takes about 3 ns at
+  ss, the trees under the taps 2.2 to 2.6 ns more, and the gated rows of the
+  link table come up to 0.6 ns after the ungated flops of their tap.
+- Timing repair after global route has not run in a completed pass. With
+  global-route parasitics, long nets of the buffer manager that detour round
+  the macro row carry slews of 2 to 5 ns. A repair run on the same tree
+  (route-12b, stopped) took setup from -10.6 ns to -2.5 ns in 1,000 moves.
+- The mutant bench leaves mutant 99 (an earlier restart of a continuing
+  burst) unseen, since the bench checks pauses and not the start cycle of a
+  burst.
 
 ## Documents
 
@@ -79,9 +89,12 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: the model self-check, the flow through global placement with the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,mutants`, and the bad-input cases of every check of ours |
+| `make test` | the test command that CI runs: the model self-check, the flow through global placement with the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,mutants`, the bad-input cases of the flow's checks and the bench, and the coverage bar with its bad case |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
+| `make flow-gds` | the flow on to the clock tree, routing, fill, the final database and the GDS |
+| `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml`, then our own checks (`make -f checks/checks.mk checks`) |
+| `make bench-coverage` | line and branch coverage of the RTL over every bench run, failing below 90% |
 | `python3 model/workload.py` | the workload budgets of the reference model |
 
 `build/` holds every result and is never committed; `make` rebuilds it from
