@@ -137,8 +137,8 @@ equiv       passes, with scan_en and scan_mode at 0; scan outputs not compared
 placement   passes
 macros      passes
 grid        passes
-crossings   CROSSINGS_RESULT
-gatesim     GATESIM_RESULT
+crossings   passes in the functional mode; the shift mode only shifts chains and is not searched
+gatesim     passes: every bench run on the synthesized and the final netlist (607 s)
 rtl         RTL_RESULT
 ==========  ============================================================
 
@@ -170,6 +170,9 @@ detailed route, round 0         73 min      14
 Not done in this pass
 ---------------------
 
+- A slew report on the clock tree: our SDC sets no limit of its own on clock
+  paths, only the design-wide 1.5 ns, which sign-off's electrical check
+  judges.
 - Timing repair after global route, and a detailed route to the end.
 - ``make signoff`` from a clean checkout; this pass reused the synthesis of
   place-12r and ran its stages one by one in its own build folder.
