@@ -139,7 +139,7 @@ macros      passes
 grid        passes
 crossings   passes in the functional mode; the shift mode only shifts chains and is not searched
 gatesim     passes: every bench run on the synthesized and the final netlist (607 s)
-rtl         RTL_RESULT
+rtl         passes, with scan_en and scan_mode at 0 (1,539 s)
 ==========  ============================================================
 
 Each of the passing checks failed only on its own pending row, which is now

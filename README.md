@@ -40,7 +40,7 @@ has not run yet. The figures below name the run that gave them (see
 | global route overflow | none | 87 in one gcell (route-12b, no reserve; 232 in 120 gcells with the SRAM tops at 1.0 um) | route-12b |
 | setup WNS at ss after global route | | -14.54 ns without repair (route-12b); -2.50 ns after 1,568 repair moves (stopped run) | route-12b |
 | detailed route violations | none | 476,663 after round 0 of 14 threads, 61 min | route-12b |
-| gate simulation, equivalence, structure, crossings, placement, macros, grid | sign-off | pass on the final netlist and placement of route-12b's global-routed database | route-12b |
+| gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid | sign-off | pass on the final netlist and placement of route-12b's global-routed database | route-12b |
 | setup and hold at all corners, IR drop, DRC, LVS | sign-off | not run: no routed database yet | |
 | CI wall time | about 20 minutes | 95 min on a loaded machine (commit eebaa9f, niced beside a 14-thread router); 34 min 30 s unloaded at commit 6a3afb0 before the mutants and coverage joined | CI dry run |
 
