@@ -44,6 +44,6 @@ test-coverage: bench-coverage bench-coverage-bad
 .PHONY: signoff
 signoff: flow-gds
 	@status=0; \
-	signoff run signoff/lmux.toml || status=1; \
+	signoff run signoff/lmux.toml -D flow=$(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
 	exit $$status

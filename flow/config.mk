@@ -42,7 +42,10 @@ export MET5_PITCH = 27.2
 export SCAN_MAX_CHAIN = 2000
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The cells take 30% of the free core at global placement. At a density of 0.60 they packed round the
+# macro row and left the ends empty, which global route then filled to every track (route-12b), so the
+# target is set near the utilization and the cells cover the core.
+export PLACE_DENSITY = 0.35
 export GPL_ARGS =
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
@@ -65,6 +68,10 @@ export CTS_BALANCE_STEP = 0.22
 export CTS_BALANCE_ROUNDS = 3
 
 # ROUTING
+# No reserve on any layer. With 0.45, 0.35 and 0.1 global route left 34,000 congested gcells at a
+# density of 0.60. With 0.3, 0.3, 0.1 and 0.1 on met1 to met4 it had not ended its extra rounds after
+# 30 minutes at densities 0.35 and 0.42, and stopped with GRT-0229 at 0.60.
+export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
 # A study may set GRT_ALLOW_CONGESTION = 1 to carry global-route overflow into detailed routing.
 export GRT_ALLOW_CONGESTION = 0
 # Repair after global route is bounded like the one after legalization.

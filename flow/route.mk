@@ -9,7 +9,7 @@ flow-gds: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 STREAM_LEFS := $(TECH_LEF) $(SC_LEF) $(foreach m,$(SRAM_MACROS),$(FLOW_DIR)/views/$(m).lef)
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sky130hd.lyt
-$(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
+$(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
 $(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DRT_END_ITERATION DIODE_CELL,groute))
 $(eval $(call stamp,fill,flow/fill.tcl,FILL_CELLS,route))
 $(eval $(call stamp,final,flow/final.tcl,FILL_CELLS TAP_CELL,fill))

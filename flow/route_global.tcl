@@ -8,11 +8,8 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -cloc
 file mkdir $env(FLOW_DIR)/reports
 
 # ROUTING CAPACITY
-# No reserve on any layer. The closing notes' 0.45, 0.35 and 0.1 left 34,000 gcells of overflow after
-# eight rounds here, in the dense cluster above the last bank and in nets that detour round the macro
-# row, which blocks met1 to met4. After 50 rounds, 0.1 on met1 and met2 left 386 and no reserve left 123.
-foreach layer {met1 met2 met3 met4} {
-    set_global_routing_layer_adjustment $layer 0
+foreach {layer adjustment} $env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # GLOBAL ROUTE
