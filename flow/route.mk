@@ -50,3 +50,9 @@ flow-stream-case:
 	else \
 	    echo "case stream_via_lost.def: NOT CAUGHT, see $(FLOW_DIR)/cases/stream_via_lost.log"; exit 1; \
 	fi
+
+# LAYOUT PICTURE
+.PHONY: flow-layout-picture
+flow-layout-picture: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/sky130hd.lyp \
+	    --out $(FLOW_DIR)/final/$(DESIGN_NAME).png

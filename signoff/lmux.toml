@@ -30,6 +30,13 @@ modes = ["func"]
 output_ns = [0.0, 22.0]
 load_ff = 20
 
+# LANE CAPTURE REGISTERS
+# The plan hangs the 17 capture registers of each lane one level under the lane clock root, so that the
+# pin window holds at both corners, while the FIFO side takes a deeper branch of the same clock.
+[[timing.offset]]
+name = ["u_lane_rx*/capture_data*_reg", "u_lane_rx*/capture_frame_reg"]
+reason = "source-synchronous capture: these registers are clocked ahead of the rest of their lane clock on purpose, and the lane report judges their window at both corners"
+
 # MACROS
 # The lef is the flow's run-time copy with antenna gate areas on the inputs. The kit ships a typical
 # Liberty only, which every corner then reads, and the SDC gives the SRAMs their 10% derate for it.
