@@ -62,6 +62,7 @@ set kind [dict create $clock_name node]
 set pending [list $clock_name [[$block findBTerm $clock_name] getNet]]
 set repeaters 0
 set dummies 0
+set diodes 0
 set gates 0
 set largest_fanout 0
 while {[llength $pending]} {
@@ -81,6 +82,10 @@ while {[llength $pending]} {
         } elseif {[llength $outputs] && ![llength $driven]} {
             # The tree builder's dummy loads balance a net and drive nothing.
             incr dummies
+            continue
+        } elseif {[string match $env(DIODE_CELL) $master]} {
+            # Antenna repair hangs diodes on clock nets too. They load the net and end no path.
+            incr diodes
             continue
         } elseif {[regexp $repeater $master] || ([regexp $gate $master] && [[$iterm getMTerm] getName] eq "CLK")} {
             set output [lindex $driven 0]
@@ -193,7 +198,7 @@ lappend rows [list "skew, derated, shared path removed" $derated "" $skew_limit]
 set report [open $out w]
 set lines {}
 lappend lines "$clock_name at $corner, [file tail $database], parasitics $parasitics"
-lappend lines "sinks: $register_count register clock pins, $sram_count SRAM clock pins; $repeaters repeaters, $gates clock gates, $dummies dummy loads"
+lappend lines "sinks: $register_count register clock pins, $sram_count SRAM clock pins; $repeaters repeaters, $gates clock gates, $dummies dummy loads, $diodes antenna diodes"
 lappend lines ""
 lappend lines [format "%-36s %8s %8s %8s  %s" figure ns plan limit result]
 foreach row $rows {
