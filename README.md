@@ -8,40 +8,45 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Global-routed placement of route-12b](runs/lmux_route12b.png)
+![Routed layout of route-13](runs/lmux_route13.png)
 
-Cells (blue), SRAMs (grey) and channel blockages (tan) of route-12b after global route, drawn by `scripts/picture.sh`.
+The streamed GDS of route-13 after one round of the detailed router, drawn by `make flow-layout-picture` (`scripts/layout_picture.py`).
 
 LMUX is not signed off. The RTL is frozen (see the specification, Outline at
-RTL freeze), and the flow has every stage from RTL to GDS. The first pass,
-route-12b (`runs/route_12b.rst`), skipped timing repair after global route and
-reached the end of the detailed router's first round, with 476,663 violations
-left, but no routed database or GDS within its session, so the whole sign-off
-has not run yet. The figures below name the run that gave them (see
-`runs/runs.csv`).
+RTL freeze), and the flow has every stage from RTL to GDS. The first full pass,
+route-13 (`runs/route_13.rst`), ran `make signoff` with two study settings: no
+timing repair after global route, and one round of the detailed router. It
+reached a routed database with 301,289 router violations and a GDS, and the
+whole sign-off and our checks ran on it. The figures below name the run that
+gave them (see `runs/runs.csv`).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | every run passes | 10 of 10 pass | `signoff run --only bench`, CI |
+| bench runs on the RTL | every run passes | 18 of 18 items pass | route-13 sign-off, CI |
 | workload occupancy | at least 75% | 75.00% | bench `test=workload` |
 | workload truncated words | 0 | 0 | bench `test=workload` |
 | workload drained | 100% | 100.00% | bench `test=workload` |
 | workload slices | at least 16 | 20 | bench `test=workload` |
 | workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`; reference model 290 |
-| coverage of the RTL | 90% of lines and of branches | 99.40% of lines, 98.86% of branches | `make bench-coverage`, CI |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants`, CI |
-| cells after synthesis | 105,000 logic cells (1.5 x 70,000) | 124,350 logic cells, 132,873 in all (open) | synth-12 |
-| core outline | 46% starting utilization, about 5:1 | 5,519 x 1,104 um core, 5,539 x 1,124 um die | place-12r |
-| core clock insertion at ss | at most 4.0 ns (plan 3.7) | 6.15 ns latest, 5.24 ns mean (open) | route-12b, after the tree |
-| core clock skew at ss | at most 0.7 ns derated (plan 0.4 structural) | 1.97 ns derated, 1.79 ns structural (open) | route-12b, after the tree |
-| lane capture window, spread | met at both corners, spread at most 0.6 ns | met, worst setup margin 1.25 ns, hold 0.83 ns, spread 0.595 ns | route-12b, after the tree |
-| lane clock minus data at ss | under 0.5 ns | 0.264 ns worst | route-12b, after the tree |
-| setup WNS at ss after the tree | | -0.66 ns func, TNS -302 ns | route-12b |
-| global route overflow | none | 87 in one gcell (route-12b, no reserve; 232 in 120 gcells with the SRAM tops at 1.0 um) | route-12b |
-| setup WNS at ss after global route | | -14.54 ns without repair (route-12b); -2.50 ns after 1,568 repair moves (stopped run) | route-12b |
-| detailed route violations | none | 476,663 after round 0 of 14 threads, 61 min | route-12b |
-| gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid | sign-off | pass on the final netlist and placement of route-12b's global-routed database | route-12b |
-| setup and hold at all corners, IR drop, DRC, LVS | sign-off | not run: no routed database yet | |
+| coverage of the RTL | 90% of lines and of branches | 99.66% of lines, 98.95% of branches | route-13 sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | route-13 sign-off, CI |
+| cells after synthesis | 105,000 logic cells (1.5 x 70,000) | 124,471 logic cells, 132,970 in all (open) | route-13 sign-off |
+| core outline | 46% starting utilization, about 5:1 | 5,519 x 1,102 um core, 5,539 x 1,124 um die | route-13 sign-off |
+| utilization of the final layout | at most 68% | 49.5% | route-13 sign-off |
+| setup at ss, func | slack at least 0 | -9.99 ns, TNS -9,851 ns, 7,461 endpoints (open) | route-13 sign-off, no repair after global route |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +0.50 ns tt, +1.84 ns ff; shift +1.21 ns ss | route-13 sign-off |
+| hold at every corner, both modes | slack at least 0 | +0.026 ns worst (tt) | route-13 sign-off |
+| core clock insertion at ss | at most 4.0 ns (plan 3.7) | 6.34 ns latest after the tree; 5.67 ns mean at sign-off (open) | route-13 |
+| core clock skew at ss | at most 0.7 ns derated (plan 0.4 structural) | 1.85 ns derated after the tree; 2.53 ns at sign-off (open) | route-13 |
+| clock pin slew at tt | at most 150 ps | 946 ps, 21,222 of 24,389 pins over (open) | route-13 sign-off |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | lane 0 spread 0.643 ns at ss (open); margins met | route-13, after the tree |
+| lane clock minus data at ss | under 0.5 ns | 0.511 ns on lane 1 (open) | route-13, after the tree |
+| global route overflow | none | none, 3 min 45 s | route-13 |
+| detailed route violations | none | 301,289 after round 0 (22 min on 14 threads); 243,840 after round 2 (route-13f) (open) | route-13 |
+| DRC, LVS, antennas | none | 32,315 DRC, 2,197 LVS shorts, 514 antenna nets (open) | route-13 sign-off |
+| static IR drop | at most 3% per rail | 0.061% | route-13 sign-off |
+| power at tt with the workload's activity | | 239.6 mW, SRAMs estimated | route-13 sign-off |
+| gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, power, corners, parasitics, constraints | sign-off | pass | route-13 sign-off |
 | CI wall time | about 20 minutes | 95 min on a loaded machine (commit eebaa9f, niced beside a 14-thread router); 34 min 30 s unloaded at commit 6a3afb0 before the mutants and coverage joined | CI dry run |
 
 Every open item stands in `signoff/pending` with its figure or cause.
@@ -55,13 +60,16 @@ Known weaknesses, found by the bench and the layout runs:
   it. The workload is not affected.
 - The synthesized netlist is almost four times the 35,000-cell estimate (see
   the specification, Channel count), and the sign-off size check fails.
+- The detailed router does not converge: 4 to 16% fewer violations a round
+  from 301,289, mostly met1 shorts and spacing over the whole core.
 - The core clock misses both its limits. The trunk alone takes about 3 ns at
-  ss, the trees under the taps 2.2 to 2.6 ns more, and the gated rows of the
-  link table come up to 0.6 ns after the ungated flops of their tap.
-- Timing repair after global route has not run in a completed pass. With
-  global-route parasitics, long nets of the buffer manager that detour round
-  the macro row carry slews of 2 to 5 ns. A repair run on the same tree
-  (route-12b, stopped) took setup from -10.6 ns to -2.5 ns in 1,000 moves.
+  ss, the trees under the taps 2.2 to 2.6 ns more, and the tree builder works
+  to the Liberty slew limit, not to the 150 ps clock slew at tt.
+- Timing repair after global route has not run in a completed pass. Without
+  it, routed nets of 200 to 400 fF on single-drive cells give slews up to 8 ns
+  at ss.
+- At the placement density of 0.35 the lane capture registers drift apart, and
+  lane 0 misses its 0.6 ns spread.
 - The mutant bench leaves mutant 99 (an earlier restart of a continuing
   burst) unseen, since the bench checks pauses and not the start cycle of a
   burst.
@@ -94,6 +102,7 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
 | `make flow-gds` | the flow on to the clock tree, routing, fill, the final database and the GDS |
+| `make flow-layout-picture` | a PNG of the streamed GDS, in the build folder |
 | `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml`, then our own checks (`make -f checks/checks.mk checks`) |
 | `make bench-coverage` | line and branch coverage of the RTL over every bench run, failing below 90% |
 | `python3 model/workload.py` | the workload budgets of the reference model |
