@@ -202,6 +202,29 @@ shift through all 17 chains in 1,950 cycles, and the four-state run with all
 ``make signoff`` took 2 h 16 min for the sign-off and our checks, since the
 flow stages were already built.
 
+Hand-off views
+--------------
+
+``make -f handoff/handoff.mk handoff``, with ``HANDOFF_DIR`` set to a folder of
+its own, wrote the views from the final database of route-13, one session a
+corner, and read them back together:
+
+.. code-block:: text
+
+   lmux.lef              44888 bytes
+   lmux.ss.lib          200284 bytes  parasitics extracted (max)
+   lmux.ff.lib          200189 bytes  parasitics extracted (min)
+   lmux.ss.spef      251778835 bytes
+   lmux.ff.spef      241412895 bytes
+   netlist ports                          261
+   abstract signal pins                   261
+   worst setup slack, func, ss            -9.987 ns (database -9.987 ns)
+   worst hold slack, func, ss             0.114 ns (database 0.114 ns)
+   HANDOFF PASS: the views in /var/cache/lmux/build/handoff-13 read back together
+
+They describe a database with shorts and a setup miss, so they serve only to
+try the hand-off path.
+
 What was not done
 -----------------
 
@@ -209,6 +232,5 @@ What was not done
   so the database has shorts and the GDS is not clean.
 - The clock report on the final layout in ``make signoff`` stopped on the
   diodes, and its figures above come from a rerun with the fixed script.
-- Hand-off views were not written for this database.
 
 .. image:: lmux_route13.png
