@@ -13,3 +13,4 @@ place-12r,lmux,12,timing repair after detailed placement (6 threads),139422,2438
 route-12b,lmux,12,global route (no repair) and round 0 of detailed route (4 and 14 threads),150892,24389,1372316,48.8,-14.54,-3063.4,,,,87 in 1 gcell,"476,663 after round 0",route_12b.rst
 route-13,lmux,12,make signoff: routed after round 0 of the detailed router (no repair after global route; 7 and 14 threads),151210,24389,1414522,49.5,-9.988,-9851,1.206,0.000,0.039,none,"301,289 router after round 0; 32,315 DRC",route_13.rst
 route-13f,lmux,12,detailed route of route-13's global route (10 threads) stopped in round 3,,,,,,,,,,none,"243,840 router after round 2",route_13.rst
+route-13a,lmux,12,global route with 0.1 on met1 and met2 and round 0 of the detailed router (10 threads),,,,,,,,,,none,"226,161 router after round 0",route_13.rst

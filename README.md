@@ -17,8 +17,10 @@ RTL freeze), and the flow has every stage from RTL to GDS. The first full pass,
 route-13 (`runs/route_13.rst`), ran `make signoff` with two study settings: no
 timing repair after global route, and one round of the detailed router. It
 reached a routed database with 301,289 router violations and a GDS, and the
-whole sign-off and our checks ran on it. The figures below name the run that
-gave them (see `runs/runs.csv`).
+whole sign-off and our checks ran on it. A second sign-off run on the same
+database ended `SIGNOFF OPEN` (21 checks pass, every failure on the pending
+list) and wrote `runs/signoff.csv` by `signoff run --record`. The figures
+below name the run that gave them (see `runs/runs.csv`).
 
 | target | limit or goal | measured | run |
 |---|---|---|---|
@@ -39,10 +41,11 @@ gave them (see `runs/runs.csv`).
 | core clock insertion at ss | at most 4.0 ns (plan 3.7) | 6.34 ns latest after the tree; 5.67 ns mean at sign-off (open) | route-13 |
 | core clock skew at ss | at most 0.7 ns derated (plan 0.4 structural) | 1.85 ns derated after the tree; 2.53 ns at sign-off (open) | route-13 |
 | clock pin slew at tt | at most 150 ps | 946 ps, 21,222 of 24,389 pins over (open) | route-13 sign-off |
+| lane port skew | capture registers clocked early on purpose | listed under `timing.offset`; the other port registers pass | route-13 sign-off, recorded run |
 | lane capture window, spread | met at both corners, spread at most 0.6 ns | lane 0 spread 0.643 ns at ss (open); margins met | route-13, after the tree |
 | lane clock minus data at ss | under 0.5 ns | 0.511 ns on lane 1 (open) | route-13, after the tree |
 | global route overflow | none | none, 3 min 45 s | route-13 |
-| detailed route violations | none | 301,289 after round 0 (22 min on 14 threads); 243,840 after round 2 (route-13f) (open) | route-13 |
+| detailed route violations | none | 301,289 after round 0 (22 min on 14 threads); 243,840 after round 2 (route-13f); 226,161 after round 0 with 0.1 reserve on met1 and met2 (route-13a) (open) | route-13 |
 | DRC, LVS, antennas | none | 32,315 DRC, 2,197 LVS shorts, 514 antenna nets (open) | route-13 sign-off |
 | static IR drop | at most 3% per rail | 0.061% | route-13 sign-off |
 | power at tt with the workload's activity | | 239.6 mW, SRAMs estimated | route-13 sign-off |
