@@ -72,7 +72,10 @@ export CTS_HOLD_MARGIN = 0.1
 # met1 over the cells' pin access (route-13: 301,289 violations after round 0). With half of met1 and
 # 0.3 of met2 held back, global route still had no overflow (12 min) and round 0 left 123,100
 # (route-14b). A reserve of 0.7 and 0.4 had not cleared its overflow after 45 minutes.
-export GRT_LAYER_ADJUSTMENTS = met1 0.5 met2 0.3 met3 0 met4 0
+# With the H-tree and the new reset and scan enable trees, 0.5 left 65 overflow in 52 gcells at the
+# macro row's top edge over descriptor bank 0 and at the bank 1 channel mouth (route-15); 0.45 on met1
+# routed that database with none, in 18 minutes (route-16a).
+export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.3 met3 0 met4 0
 # A study may set GRT_ALLOW_CONGESTION = 1 to carry global-route overflow into detailed routing.
 export GRT_ALLOW_CONGESTION = 0
 # Repair after global route is bounded like the one after legalization.

@@ -24,3 +24,7 @@ clock-14,lmux,12,clock tree built as an H-tree on route-13's placement and its g
 route-14d,lmux,12,detailed placement with one site of padding on every cell (5 threads; stopped by DPL-0033 at the lane capture flops),,,,,-8.38,-21608,,,,not routed,not routed,route_14.rst
 route-14e,lmux,12,five rounds of the detailed router on route-14a's global route (8 threads),,,,,,,,,,none,"1,219 router after round 4; 1,991 antenna nets",route_14.rst
 route-15,lmux,12,global route of the flow of 9fb1995 with every fix (5 threads),,,,,-0.88,-1010,,,0.100,65 in 52 gcells,not routed,route_15.rst
+route-16a,lmux,12,global route of route-15's tree with 0.45/0.3/0/0 reserve on met1-met4 (2 threads),,,,,,,,,,none,not routed,route_16.rst
+route-16b,lmux,12,global route of route-15's tree with 0.5/0.25/0/0 reserve (2 threads; stopped after 50 rounds with overflow left),,,,,,,,,,not finished,not routed,route_16.rst
+route-16c,lmux,12,global route of route-15's tree with 0.5/0.3/0/0 and 100 overflow rounds (2 threads; stopped at round 45),,,,,,,,,,not finished,not routed,route_16.rst
+route-16d,lmux,12,global route of route-15's tree with 0.5/0.3/0/0 and no non-default rule on the trunk (2 threads; stopped at round 46),,,,,,,,,,not finished,not routed,route_16.rst
