@@ -1,0 +1,142 @@
+# ECO on the routed database: timing and electrical repair with extracted parasitics, then an
+# incremental route of what the repair touched. With nothing to repair the database passes unchanged.
+define_corners ss ff
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach macro $env(SRAM_MACROS) {
+    read_lef $env(FLOW_DIR)/views/$macro.lef
+}
+read_liberty -corner ss $env(SLOW_LIB)
+read_liberty -corner ff $env(FAST_LIB)
+foreach macro $env(SRAM_MACROS) {
+    read_liberty -corner ss $env(FLOW_DIR)/views/$macro.lib
+    read_liberty -corner ff $env(FLOW_DIR)/views/$macro.lib
+}
+read_db $env(FLOW_DIR)/6_2_route.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+source $env(FLOW_SOURCE)/rc.tcl
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+set reports $env(FLOW_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# PARASITICS
+# OpenRCX with the kit's rules for each corner (maximum for ss, minimum for ff), as the checks extract.
+proc extract {name} {
+    global env reports
+    foreach corner {ss ff} rules {max min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $reports/${name}_$corner.spef
+    }
+    foreach corner {ss ff} {
+        read_spef -corner $corner $reports/${name}_$corner.spef
+    }
+}
+
+# Slew and capacitance violators at ss, counted from the report, since the repair works to them.
+proc electrical_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators -corner ss > $file
+    set handle [open $file]
+    set count 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {\(VIOLATED\)} $line]} { incr count }
+    }
+    close $handle
+    return $count
+}
+
+proc figures {label} {
+    global reports
+    set setup [sta::worst_slack -corner ss -max]
+    set hold [sta::worst_slack -corner ff -min]
+    set electrical [electrical_violators $reports/eco_electrical_$label.rpt]
+    puts [format "eco %s: setup WNS %.3f ns at ss, hold WNS %.3f ns at ff, %d slew or capacitance violators at ss" \
+        $label $setup $hold $electrical]
+    return [list $setup $hold $electrical]
+}
+
+extract eco_before
+lassign [figures before] setup hold electrical
+report_tns -max
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/eco_setup_before.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/eco_hold_before.rpt
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    puts "eco: nothing to repair"
+    write_db $env(FLOW_DIR)/6_2_eco.odb
+    exit
+}
+
+# REPAIR
+# The bars of the earlier repairs, so that flops and clock gates keep their size. Every instance's
+# master and place are kept first, so that the nets of new, resized and moved cells are known.
+set_dont_use $env(DONT_USE_CELLS)
+set_dont_use {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set_max_fanout $env(REPAIR_MAX_FANOUT) [current_design]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_controls
+repair_timing -setup -hold -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
+    -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Nets on changed cells lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# New nets are checked, and repaired with one more pass of the router if they break the rule.
+set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
+puts "eco antenna nets: $antenna_nets"
+if {$antenna_nets > 0} {
+    repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+    set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
+    puts "eco antenna nets after repair: $antenna_nets"
+}
+
+set violations [drt::detailed_route_num_drvs]
+puts "eco router violations: $violations"
+if {$violations > 0} {
+    write_db $env(FLOW_DIR)/6_2_eco-failed.odb
+    error "eco route left $violations violations, see $reports/route_eco_drc.rpt"
+}
+if {![design_is_routed -verbose]} {
+    write_db $env(FLOW_DIR)/6_2_eco-failed.odb
+    error "eco route left unrouted nets"
+}
+
+extract eco_after
+figures after
+report_tns -max
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/eco_setup_after.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/eco_hold_after.rpt
+report_design_area
+write_db $env(FLOW_DIR)/6_2_eco.odb
