@@ -36,3 +36,122 @@ Route-16a's layer usage (demand against the derated resource):
 The reserve on met1 is now 0.45 in flow/config.mk. Route-14e, at 0.5 on
 route-13's tree, showed that the router converges once met1 is held back by
 about half; 0.45 gives global route 6% more met1 than 0.5.
+
+Global route with repair (route-16)
+-----------------------------------
+
+Route-16 is the committed flow from route-15's tree database onward (``make
+flow-route FLOW_DIR=build/flow/s9 NUM_THREADS=10``; synthesis to the tree were
+reused by their content stamps). Global route again had no overflow. Timing
+with global-route parasitics was far worse than the placement estimate:
+
+=======================================  ==============
+figure (ss, func)                        route-16
+=======================================  ==============
+setup WNS after the tree (placement)     -0.88 ns
+setup WNS at global route, no repair     -10.48 ns
+after repair_design                      -4.83 ns
+after repair_timing                      -2.04 ns
+endpoints failing after repair_timing    6,685
+antenna diodes, first repair round       7,758
+=======================================  ==============
+
+The worst path before repair runs inside segmenter 2, from
+``stage_channel[2]_reg`` to ``first_block[1][5]_reg``, through nets of 0.6 to
+0.8 pF whose pins lie on both sides of the macro row (y from 110 to 1,013
+um, at x 1,500 to 1,790 um, under and over bank 1). The segmenters sit 59%
+south and 41% north of the row at global placement, and 371 signal nets have
+pins on both sides, 278 of them in segmenters 2 and 3.
+
+Unit bands at global placement (not taken)
+------------------------------------------
+
+An exclusive region below the macro row's top edge held the lanes, the
+segmenters, the write crossbar and the buffer manager without its link
+table, for global placement only. This OpenROAD took the region (31% in the
+region, 29% outside it), and the straddle went away, but the units spread
+along the strip inside their band:
+
+=========================================  =========  ==========
+figure at global placement                 route-15   unit bands
+=========================================  =========  ==========
+HPWL, signal nets of 2 to 200 pins         7.48 m     10.23 m
+nets with pins on both sides of the row    371        287
+  of them in segmenters                    281        4
+  of them in the buffer manager            6          196
+segmenter 2 cells, x from p10 to p90       1,334 to   231 to
+                                           1,875 um   3,118 um
+=========================================  =========  ==========
+
+The crossing moved to the link table's edge, and the HPWL grew by 37%.
+
+A second region held only the lanes, the segmenters and the write crossbar
+(run place-16v), so that the whole buffer manager was free to go north with
+its link table:
+
+=========================================  =========  ==========
+figure at global placement                 route-15   place-16v
+=========================================  =========  ==========
+HPWL, signal nets of 2 to 200 pins         7.48 m     8.50 m
+HPWL after legalization (placer's count)   7.89 m     8.94 m
+nets with pins on both sides of the row    371        188
+lane 1 cells, x at p50                     437 um     1,401 um
+lane 2 cells, x at p50                     4,048 um   5,014 um
+=========================================  =========  ==========
+
+Only 188 nets then cross the row, 174 of them top-level nets between the
+units, but the placer moved the lane FIFOs up to a millimetre away from
+their fixed capture registers, and the units again spread along the strip
+(segmenter 2 from x 315 to 3,021 um). The region's cells are placed in a
+Nesterov run of their own, which sees the other cells only as they stand,
+and this looks like the cause. Neither region run was carried on to global
+route, and the flow keeps the placement without regions.
+
+A timing-driven global placement (``-timing_driven``) was also started. Its
+first non-virtual round ran ``repair_design`` on the netlist before the reset
+and scan enable trees exist, which made no progress in 25 minutes, and the
+run was stopped.
+
+Why global route is slower than placement
+-----------------------------------------
+
+After the stage (repair, incremental route, then antenna repair) setup at ss
+was -3.51 ns, TNS -5,283 ns, and antenna repair had inserted 10,998 diodes
+in five rounds (7,758, 1,994, 693, 353, 203), with 27 nets still over the
+ratio. On the 1,476 nets of the 300 worst endpoints below -1 ns, the wire
+capacitance from global route is 1.30 times the placement estimate in
+total, but a few nets take 5 to 9 times theirs:
+
+.. code-block:: text
+
+   net                     place pF  route pF  ratio  HPWL um  pins y um
+   net1491                   0.110     0.847    7.7      670  342 ..  777
+   u_segmenter2/_05826_      0.081     0.625    7.7      553  333 ..  815
+   u_segmenter3/net7138      0.063     0.571    9.1      448  355 ..  798
+   u_buffer_manager/net2150  0.070     0.501    7.2      399  300 ..  578
+   u_write_xbar/net626       0.107     0.473    4.4      686  344 ..  861
+
+Each has pins just below and just above the macro row, over one macro. Their
+guides run far along the strip to cross it: ``net1491`` joins two repeaters
+at x 1,732 and 1,967 um, under and over bank 1, and its guides reach west to
+x 531 um, past bank 0, into the free west end. ``u_segmenter3/net7138``
+crosses descriptor bank 0 and carries 17 antenna diodes stacked at one pin,
+because the repair could not mend it (GRT-0243) and added diodes in every
+round. So the cost is in the nets that cross the macro row. The channels
+themselves are not full: at the row's middle height the global routes use
+
+.. code-block:: text
+
+   span           width   met2 nets / tracks   met4 nets / tracks
+   west end       738 um     736 / 1,605          177 / 803
+   B0-B1           70 um      61 / 152             44 / 76
+   B1-D0           70 um      84 / 152             47 / 76
+   D0-D1           70 um      70 / 152             40 / 76
+   D1-B2           70 um      43 / 152             34 / 76
+   B2-B3           70 um      50 / 152             32 / 76
+   east end       739 um     938 / 1,606          430 / 803
+
+so a crossing net is sent round by the horizontal layers along the macro
+edges, where the bank registers stand and where route-15's overflow was,
+and not by the channels. This was read from the guides; the per-gcell usage
+along the edges was not mapped for this run.
