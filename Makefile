@@ -5,7 +5,7 @@ NUM_THREADS ?= 8
 
 export CHANNELS NUM_THREADS
 
-.PHONY: all test ci test-signoff test-model test-flow test-cases test-bench-bad FORCE
+.PHONY: all test ci test-signoff test-model test-flow test-cases test-bench-bad test-bench-late test-bench-stuck FORCE
 all: flow
 
 # TEST
@@ -44,11 +44,18 @@ $(TEST_DIR)/signoff.status: FORCE
 test-signoff: $(TEST_DIR)/signoff.status
 	@test "$$(cat $<)" = 0
 
-test-cases: flow-check-cases test-bench-bad
+test-cases: flow-check-cases test-bench-bad test-bench-late test-bench-stuck
 
 # The bad directed case runs on the bench that sign-off has just built, so the bench is built once.
 test-bench-bad: $(TEST_DIR)/signoff.status
 	$(MAKE) --no-print-directory bench-bad BENCH_BAD_BIN=build/signoff-ci/bench/obj/bench
+
+# The late framer and the stuck occupancy bit need benches of their own, built from patched copies.
+test-bench-late: $(TEST_DIR)/signoff.status
+	$(MAKE) --no-print-directory bench-late BENCH_CLEAN_BIN=build/signoff-ci/bench/obj/bench
+
+test-bench-stuck:
+	$(MAKE) --no-print-directory bench-stuck
 
 -include flow/flow.mk
 -include tb/bench.mk

@@ -41,3 +41,46 @@ bench-bad: $(BENCH_BAD_BIN)
 	  > $(BENCH_DIR)/directed_bad.log 2>&1 || true
 	@grep "BENCH FAIL" $(BENCH_DIR)/directed_bad.log | head -n 3
 	@grep -q "BENCH FAIL" $(BENCH_DIR)/directed_bad.log && echo "bench-bad: the directed run failed on the bad file, as it must"
+
+# LATE FIRST PAYLOAD
+# lockout must fail on a framer copy that takes each address word one cycle later, and pass on rtl/
+BENCH_LATE_DIR := build/tb-late
+BENCH_LATE_BIN := $(BENCH_LATE_DIR)/obj/lmux_tb
+BENCH_LATE_FILES := $(filter-out rtl/framer.sv,$(BENCH_FILES)) $(BENCH_LATE_DIR)/framer.sv
+BENCH_CLEAN_BIN ?= $(BENCH_BIN)
+
+.PHONY: bench-late
+
+$(BENCH_LATE_DIR)/framer.sv: rtl/framer.sv tb/late_address.diff
+	mkdir -p $(BENCH_LATE_DIR)
+	cp rtl/framer.sv $@.new
+	patch --fuzz=0 --no-backup-if-mismatch --quiet $@.new tb/late_address.diff
+	mv $@.new $@
+
+$(BENCH_LATE_BIN): $(BENCH_LATE_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module lmux_tb --build-jobs $(BENCH_JOBS) --quiet-build -Mdir $(BENCH_LATE_DIR)/obj -o lmux_tb $(BENCH_LATE_FILES)
+
+bench-late: $(BENCH_LATE_BIN) $(BENCH_CLEAN_BIN)
+	@sh tb/bench_late.sh $(BENCH_CLEAN_BIN) $(BENCH_LATE_BIN) $(BENCH_LATE_DIR) $(BENCH_PERIOD)
+
+# STUCK OCCUPANCY BITS
+# hot must fail on a copy of rtl/lmux.sv whose lane 1 occupancy bit 8 to the counter read is stuck at 0
+BENCH_STUCK_DIR := build/tb-stuck
+BENCH_STUCK_BIN := $(BENCH_STUCK_DIR)/obj/lmux_tb
+BENCH_STUCK_FILES := $(filter-out rtl/lmux.sv,$(BENCH_FILES)) $(BENCH_STUCK_DIR)/lmux.sv
+
+.PHONY: bench-stuck
+
+$(BENCH_STUCK_DIR)/lmux.sv: rtl/lmux.sv tb/stuck_occupancy.diff
+	mkdir -p $(BENCH_STUCK_DIR)
+	cp rtl/lmux.sv $@.new
+	patch --fuzz=0 --no-backup-if-mismatch --quiet $@.new tb/stuck_occupancy.diff
+	mv $@.new $@
+
+$(BENCH_STUCK_BIN): $(BENCH_STUCK_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module lmux_tb --build-jobs $(BENCH_JOBS) --quiet-build -Mdir $(BENCH_STUCK_DIR)/obj -o lmux_tb $(BENCH_STUCK_FILES)
+
+bench-stuck: $(BENCH_STUCK_BIN)
+	@sh tb/bench_stuck.sh $(BENCH_STUCK_BIN) $(BENCH_STUCK_DIR) $(BENCH_PERIOD)

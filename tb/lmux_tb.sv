@@ -247,6 +247,8 @@ module lmux_tb;
     logic [NCH-1:0] last_map;
     realtime last_map_close;
     int      expected_length [int];
+    int      occupancy_read [int];
+    int      occupancy_checked;
     int      frame_words [2][$];
     realtime frame_end [2][$];
     int      checked_lengths;
@@ -266,6 +268,7 @@ module lmux_tb;
       unknown_from = 0.0;
       last_map_close = 0.0;
       checked_lengths = 0;
+      occupancy_checked = 0;
       ruled = 0;
       ruled_cuts = 0;
       timing_known = 1;
@@ -468,6 +471,14 @@ module lmux_tb;
         for (int i = 0; i < micro.length; i++)
           void'(expected[channel].pop_front());
         received += micro.length;
+      end
+
+      // an occupancy read after the cut and before the close counts every block of the microslice
+      if (occupancy_read.exists(key)) begin
+        occupancy_checked++;
+        if (micro.length != 8 * occupancy_read[key])
+          fail($sformatf("slice %0d channel %0d: length %0d, but the occupancy read before the close was %0d blocks",
+                         slice, channel, micro.length, occupancy_read[key]));
       end
 
       // a slice with cut rules truncates exactly the channels that have a length range
@@ -1026,6 +1037,7 @@ module lmux_tb;
   localparam int GAP_AFTER = 10;
   localparam int FIRST_WAIT = 8;
   longint  first_waits [2] = '{0, 0};
+  int      first_longest [2] = '{0, 0};
   int      run_lead [2] = '{0, 0};
   int      run_first [2][$];
   longint  run_frame [2][$];
@@ -1247,6 +1259,8 @@ module lmux_tb;
           if (header_cycle[1 - l][i] >= own - GAP_BEFORE && header_cycle[1 - l][i] <= at + RUN_AFTER)
             tables += header_table[1 - l][i];
         allowed = (first || tables > 0) ? FIRST_WAIT + tables : 1;
+        if (first && tables == 0 && length > first_longest[l])
+          first_longest[l] = length;
         if (length > allowed)
           fail($sformatf("link %0d: %0d idle cycles in a row up to cycle %0d inside the frame of slice %0d, at most %0d allowed by the table on link %0d",
                          l, length, at, slice, allowed, 1 - l));
@@ -1766,7 +1780,7 @@ module lmux_tb;
       end
       "hot": begin
         lane_phase = '{0.5, 3.5, 6.5, 9.5};
-        run_limit = 300000.0;
+        run_limit = 400000.0;
       end
       "closes": begin
         lane_phase = '{2.2, 5.1, 8.3, 11.1};
@@ -2228,15 +2242,16 @@ module lmux_tb;
         end
   endfunction
 
-  // the first block count at which one channel alone reaches its fair share, over the blocks in hand
-  function automatic int fair_cut(int quota, bit latest);
+  // the first block count at which one channel alone reaches the watermark and its fair share, over the blocks
+  // in hand
+  function automatic int fair_cut(int quota, bit latest, int watermark = 0);
     int first;
     int last;
     first = -1;
     last = -1;
     for (int hand = 8; hand <= 12; hand++)
       for (int k = 0; k < 512; k++)
-        if (k >= ((512 - k - hand) * quota) / 8) begin
+        if (k + hand >= watermark && k >= ((512 - k - hand) * quota) / 8) begin
           if (first < 0 || k < first)
             first = k;
           if (k > last)
@@ -2252,11 +2267,16 @@ module lmux_tb;
     marker_now(1);
   endtask
 
+  localparam int FULL_CHANNEL = CHANNELS + 1;
+  localparam int FULL_LENGTH = 4400;
+  localparam int FULL_SPAN = 9 * WINDOW;
+
   task automatic test_quotas();
     window_t plan;
     window_t hot;
     int quotas [NCH];
     int slice;
+    logic [31:0] value;
 
     apb_write(SLICE_LENGTH, 1000);
     apb_write(WATERMARK, 0);
@@ -2312,9 +2332,38 @@ module lmux_tb;
     board.cut_rules[model.closes + 1] = 1;
     marker_after();
     marker_after();
+
+    // A lane 1 channel alone at full load against the largest watermark and quota, which cut it only when
+    // nearly every block is taken. Its occupancy is read after the cut and before the close, so that the
+    // upper bits of the lane 1 counter path are read set.
+    apb_write(WATERMARK, 511);
+    write_quota(FULL_CHANNEL, 15);
+    apb_write(SLICE_LENGTH, 6000);
+    slice = model.closes + 1;
+    board.cut_rules[slice] = 1;
+    board.cut_low[slice * NCH + FULL_CHANNEL] = 8 * fair_cut(15, 0, 511);
+    board.cut_high[slice * NCH + FULL_CHANNEL] = 8 * fair_cut(15, 1, 511);
+    marker_after();
+    for (int L = 0; L < LANES; L++) begin
+      source[L].restart();
+      source[L].push_fill(24, 0);
+    end
+    source[1].push_exact(FULL_CHANNEL - CHANNELS, FULL_LENGTH);
+    for (int L = 0; L < LANES; L++)
+      source[L].pad_to(FULL_SPAN);
+    wait_cycles(FULL_LENGTH - 100);
+    counter_read(FULL_CHANNEL, value);
+    board.occupancy_read[slice * NCH + FULL_CHANNEL] = value[25:16];
+    $display("FIGURE quotas_full_channel_blocks %0d", value[25:16]);
+    marker_after(FULL_SPAN);
+    board.cut_rules[model.closes + 1] = 1;
+    marker_after();
     drain();
     finish_checks();
     check_counters();
+    if (board.occupancy_checked != 1)
+      fail($sformatf("bench: %0d occupancy reads checked against their microslice, expected 1",
+                     board.occupancy_checked));
     if (board.ruled_cuts < 40 || board.ruled < 8 * NCH)
       fail($sformatf("bench: %0d microslices checked against the fair share, %0d of them cut", board.ruled,
                      board.ruled_cuts));
@@ -2958,6 +3007,8 @@ module lmux_tb;
              test_name, board.sent, board.received, total_dropped(), board.flushed, monitor[0].frames, monitor[1].frames);
     $display("%s: %0d and %0d gap cycles in frames, %0d and %0d of them before the first payload word, %0d runs of two or more",
              test_name, link_gaps[0], link_gaps[1], first_waits[0], first_waits[1], long_runs);
+    $display("%s: longest wait before the first payload word with no table on the other link %0d and %0d cycles, bound %0d",
+             test_name, first_longest[0], first_longest[1], FIRST_WAIT);
     $display("%s: %0d frames idle at their close, each started %0d cycles after it", test_name, start_checked,
              start_delay);
     $display("%s: payload gap runs of 1, 2, 3+ cycles: link 0 %0d %0d %0d, link 1 %0d %0d %0d, over %0d and %0d words",
