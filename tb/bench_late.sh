@@ -30,7 +30,7 @@ echo "longest wait before the first payload word: $clean_wait cycles on the clea
 status=0
 
 # CLEAN FRAMER MEETS THE BOUND EXACTLY
-last=$(grep -v '^- ' "$log_dir/lockout_clean.log" | tail -n 1)
+last=$(grep -Ev '^(- |SIGNOFF |$)' "$log_dir/lockout_clean.log" | tail -n 1)
 if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log_dir/lockout_clean.log"; then
   echo "bench-late: lockout fails on the clean framer"
   grep "BENCH FAIL" "$log_dir/lockout_clean.log" | head -n 3

@@ -10,7 +10,7 @@ for mask in 000 100 200; do
   start=$(date +%s.%N)
   "$bench" +test=hot +stuck_mask=$mask +period_ns="$period" > "$log_dir/hot_$mask.log" 2>&1
   end=$(date +%s.%N)
-  last=$(grep -v '^- ' "$log_dir/hot_$mask.log" | tail -n 1)
+  last=$(grep -Ev '^(- |SIGNOFF |$)' "$log_dir/hot_$mask.log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log_dir/hot_$mask.log"; then result=pass; else result=fail; fi
   blocks=$(sed -n 's/^FIGURE quotas_full_channel_blocks \([0-9]*\)$/\1/p' "$log_dir/hot_$mask.log")
   printf 'hot with lane 1 occupancy mask %s: %s, %s blocks read, %.1f s\n' $mask $result "${blocks:-no}" \

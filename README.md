@@ -57,13 +57,18 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
 
 - The framer idles for up to 8 cycles before the first payload word of a
   frame when the first channel with data is late in its table. The
-  specification bounds this and counts it in the link budget (review row B1),
-  and the bench checks the bound, which no bad input has yet shown failing at
-  exactly 8.
+  specification bounds this and counts it in the link budget (review row B1).
+  The bench checks the bound, and `make bench-late` shows the check failing
+  on a framer copy that takes each address word one cycle later (9 cycles).
+  The bound with table words of the other link added has not been seen to
+  fail.
 - Mutant 99 (an early restart of a continuing burst) moves one idle cycle
   while both links send payload and gives the same words; no check at the
-  ports tells it apart. Mutant 10 needs a lane 1 channel that holds all 512
-  blocks, which was neither shown reachable nor proved unreachable.
+  ports tells it apart. Mutant 10 (bit 9 of lane 1's occupancy count) needs a
+  channel that holds all 512 blocks. The test plan argues by hand, not by a
+  proof tool, that no channel can; the `hot` run reads 499 blocks, and `make
+  bench-stuck` shows that read failing with bit 8 stuck. Occupancy of lanes
+  0, 2 and 3 is only checked against zero after the drain.
 - The detailed router has not reached zero on any run. With the reserve it
   converges on route-13's tree (8,328 after round 3), but with every fix
   together global route keeps 65 overflow beside the new clock spine between
@@ -104,10 +109,10 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench |
+| `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench (the flipped directed word, the late framer copy and the stuck occupancy bit) |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
-| `make flow-gds` | the flow on to the clock tree, routing, fill, the final database and the GDS |
+| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database (`make flow-eco`: repair on extracted parasitics and a route of what it touched), fill, the final database and the GDS |
 | `make flow-layout-picture` | a PNG of the final database (macros, logic density, clock trunk, power grid and pins), in the build folder |
 | `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml`, then our own checks (`make -f checks/checks.mk checks`) |
 | `python3 model/workload.py` | the workload budgets of the reference model |
