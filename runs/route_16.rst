@@ -155,3 +155,24 @@ so a crossing net is sent round by the horizontal layers along the macro
 edges, where the bank registers stand and where route-15's overflow was,
 and not by the channels. This was read from the guides; the per-gcell usage
 along the edges was not mapped for this run.
+
+Detailed route (route-16)
+-------------------------
+
+The router took route-16's global route to zero violations in 14 rounds, in
+1 h 59 min on 10 threads, the first run of this design to do so:
+
+.. code-block:: text
+
+   round      0        1       2       3      4    5    6    7   8   9  10  11  12  13
+   left   156,770  69,872  64,307  13,110  2,532  540  267  124  69  47  23   2   2   0
+
+   Total wire length = 11832976 um.
+   met1 3,428,980   met2 3,685,168   met3 3,557,249   met4 1,161,578
+
+Round 0 left more than route-14b's 123,100 (half of met1 held back on
+route-13's tree), but the later rounds fell faster, and route-14e had 1,219
+left after round 4 where route-16 had 2,532 after round 4 and 124 after
+round 7. The antenna check after the route found 342 nets over the ratio,
+and the repair that follows in the stage inserted 1,514, 118, 73, 66 and 43
+diodes in its five rounds before the router ran again.

@@ -21,7 +21,13 @@ Its sign-off ended `SIGNOFF OPEN` with 21 checks passed
 (`runs/signoff.csv`). Since then the causes of its misses were measured and
 fixed stage by stage, each judged on its own run (`runs/route_14.rst`,
 `runs/lanes_14.rst`, `runs/electrical_14.rst`), but no new pass to GDS has
-run. Every open item stands in `signoff/pending`.
+run. Route-16 (`runs/route_16.rst`, flow of commit e9adcd8) took the
+committed flow from route-15's clock tree through global and detailed
+routing: global route had no overflow, and the detailed router reached zero
+violations in 14 rounds. Its setup at ss with global-route parasitics is
+-3.51 ns, because nets that cross the macro row run several times their
+length round it, and no sign-off has read its layout yet. Every open item
+stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
@@ -36,7 +42,7 @@ run. Every open item stands in `signoff/pending`.
 | cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 49.5% | route-13 sign-off, 8317d82 |
-| setup at ss, func | slack at least 0 | -9.99 ns on the final layout, with no repair after global route (open); -1.52 ns at the end of global route with repair | route-13 sign-off, 8317d82; elec-14, 70a41c4 |
+| setup at ss, func | slack at least 0 | -9.99 ns on the final layout, with no repair after global route (open); -3.51 ns at the end of global route with repair and antenna diodes (route-16) | route-13 sign-off, 8317d82; route-16, e9adcd8 |
 | setup at tt and ff, func; shift at every corner | slack at least 0 | +0.50 ns tt, +1.84 ns ff; shift +1.21 ns ss | route-13 sign-off, 8317d82 |
 | hold at every corner, both modes | slack at least 0 | +0.026 ns worst (tt) | route-13 sign-off, 8317d82 |
 | core clock insertion at ss | at most 4.0 ns | 4.05 ns latest after the tree, 4.16 ns at global route (open); route-13's final layout 6.86 ns | clock-14, 828a12c |
@@ -45,8 +51,8 @@ run. Every open item stands in `signoff/pending`.
 | lane capture window, spread | met at both corners, spread at most 0.6 ns | margins met, spread at most 0.030 ns after the tree (route-13's final layout: 0.644 ns on lane 0) | lanes-14, fdd4cd5 |
 | lane clock minus data at ss | under 0.5 ns | at most 0.194 ns after the tree | lanes-14, fdd4cd5 |
 | slew, capacitance, fanout | none over their limits | none after placement; 27, 26 and 7 pins at global route, most on antenna diodes (open) | elec-14, 70a41c4 |
-| global route overflow | none | none with half of met1 and 0.3 of met2 held back on route-13's tree, 12 min; 65 in 52 gcells with every fix together, beside the new clock spine (open) | route-14a, 7d3ae7c; route-15, 9fb1995 |
-| detailed route violations | none | 123,100 after round 0 and 8,328 after round 3 on route-13's tree (route-13: 301,289 after round 0) (open) | route-14b and route-14e, 7d3ae7c |
+| global route overflow | none | none on route-15's tree with 0.45 of met1 and 0.3 of met2 held back (18 min); 65 in 52 gcells at 0.5 (route-15) | route-16a and route-16, e9adcd8; route-15, 9fb1995 |
+| detailed route violations | none | 0 after 14 rounds (1 h 59 min on 10 threads); the stage's antenna repair then adds diodes and routes again | route-16, e9adcd8 |
 | DRC, LVS, antennas | none | 32,315 DRC, 2,197 LVS shorts, 514 antenna nets (open) | route-13 sign-off, 8317d82 |
 | static IR drop | at most 3% per rail | 0.061% | route-13 sign-off, 8317d82 |
 | power at tt with the workload's activity | | 239.6 mW, SRAMs estimated | route-13 sign-off, 8317d82 |
@@ -69,10 +75,17 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   proof tool, that no channel can; the `hot` run reads 499 blocks, and `make
   bench-stuck` shows that read failing with bit 8 stuck. Occupancy of lanes
   0, 2 and 3 is only checked against zero after the drain.
-- The detailed router has not reached zero on any run. With the reserve it
-  converges on route-13's tree (8,328 after round 3), but with every fix
-  together global route keeps 65 overflow beside the new clock spine between
-  the descriptor banks (route-15).
+- Timing at global route is far from the placement estimate: on route-16,
+  nets with pins just below and just above the macro row take 5 to 9 times
+  their placement capacitance, because global route sends them along the
+  macro edges to a channel or round the ends. The segmenters straddle the
+  row at the density of 0.35, and exclusive regions that kept them south
+  spread every unit along the strip instead (`runs/route_16.rst`).
+- The antenna repair of the global-route stage inserted 10,998 diodes, up to
+  55 on one net where it cannot mend the ratio (GRT-0243). Of five such nets
+  that were read, two are long scan connections and two drive SRAM address
+  pins. The route stage then found 342 nets still over the ratio and
+  repaired them with 1,814 more diodes.
 - Placements that held the units to the plan's bands either spread them to
   the ends again (0.35) or overflowed global route (0.55), see
   `runs/route_14.rst`.
