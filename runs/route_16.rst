@@ -107,6 +107,31 @@ Nesterov run of their own, which sees the other cells only as they stand,
 and this looks like the cause. Neither region run was carried on to global
 route, and the flow keeps the placement without regions.
 
+A placement density of 0.45 without regions (run place-16d, with its own
+flow to the tree in a build folder of its own, three threads) kept more of
+each unit on its side:
+
+=========================================  =========  ==========
+figure                                     route-15   place-16d
+=========================================  =========  ==========
+HPWL at global placement, 2 to 200 pins    7.48 m     6.76 m
+nets with pins on both sides of the row    371        196
+segmenters 1 to 3 south of the row         59%        86 to 87%
+setup WNS / TNS after the tree (ss)        -0.88 /    -0.65 /
+                                           -1,010     -547
+clock skew derated after the tree          0.735 ns   1.119 ns
+clock insertion latest after the tree      4.057 ns   4.121 ns
+lane spread, worst after the tree          0.026 ns   0.026 ns
+global route at 0.45 / 0.3                 none       overflow left
+=========================================  =========  ==========
+
+Global route did not clear its overflow: after 50 rounds it dropped the
+trunk's wire rule (GRT-0273) and started again, and it was stopped after 136
+rounds in all. The clock skew rose because the taps' loads became uneven
+(449 to 1,972 sinks, where route-15 had 736 to 1,651), and a tap of 256
+leaves then drives 32 of them from each mid inverter. The density stays at
+0.35.
+
 A timing-driven global placement (``-timing_driven``) was also started. Its
 first non-virtual round ran ``repair_design`` on the netlist before the reset
 and scan enable trees exist, which made no progress in 25 minutes, and the
@@ -176,3 +201,22 @@ left after round 4 where route-16 had 2,532 after round 4 and 124 after
 round 7. The antenna check after the route found 342 nets over the ratio,
 and the repair that follows in the stage inserted 1,514, 118, 73, 66 and 43
 diodes in its five rounds before the router ran again.
+
+The second route, from the repaired database, went
+
+.. code-block:: text
+
+   round      0        1       2      3      4    5   6   7   8  9
+   left    51,303  16,375  13,732  3,256  1,152  415  72  29  29  0
+
+in 41 min, and the stage ended with 38 nets over the antenna ratio by
+OpenROAD's check and zero router violations (51% utilization of the core).
+The diodes that the repair placed among routed wires cost the router a
+round 0 from 51,303 violations, close to a third of the first route's time.
+
+.. image:: lmux_route16.png
+
+The layout after fill (``scripts/layout_picture.py`` on the final database of
+a study folder that took fill, the final stage and the GDS straight from
+this route, without the ECO stage). The east end is the densest part, where
+the buffer manager sits.

@@ -8,9 +8,9 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Routed layout of route-13](runs/lmux_route13.png)
+![Routed layout of route-16](runs/lmux_route16.png)
 
-The final database of route-13 after one round of the detailed router, drawn by `make flow-layout-picture` (`scripts/layout_picture.py`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
+Route-16 after the detailed router reached zero violations and fill, drawn by `scripts/layout_picture.py` (as `make flow-layout-picture` does) from a study folder that ran fill and the final stage on it without the ECO stage. The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The RTL is frozen (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. The only pass to
