@@ -220,3 +220,48 @@ The layout after fill (``scripts/layout_picture.py`` on the final database of
 a study folder that took fill, the final stage and the GDS straight from
 this route, without the ECO stage). The east end is the densest part, where
 the buffer manager sits.
+
+Extracted timing and sign-off's first checks (route-16)
+-------------------------------------------------------
+
+The ECO stage (``make flow-eco``, 8 threads) read the routed database and
+extracted it with the kit's max and min rules before any repair:
+
+.. code-block:: text
+
+   eco before: setup WNS -4.034 ns at ss, hold WNS -0.344 ns at ff, 1520 slew or capacitance violators at ss
+
+So the routed setup is 0.5 ns worse than global route's estimate, and hold
+at ff, which no stage before the ECO repairs, misses by 0.34 ns. The
+stage's repair then took setup to -2.72 ns (TNS -5,794 ns, 6,769 endpoints)
+and mended hold with 94 buffers, by its own estimate for the new wires:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 235 buffers in 413 nets.
+   [INFO RSZ-0094] Found 7031 endpoints with setup violations.
+       final |  0 | 1724 |  0 | 90 | 165 | +0.2% |  -2.720 | -434.7 | -5793.8 | 6769 | u_write_xbar/head\[41\]_reg/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 94 hold buffers.
+
+Sign-off read the study folder's layout (``signoff run --only
+routing,antenna,lvs`` and ``--only drc``, each with its own out folder):
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 470 s
+         fail nets: 38 nets break an antenna rule: u_buffer_manager/_00148_ on met3 at
+         u_buffer_manager/g_row[141].u_row_gate/u_cell/GATE (ratio 495.14, at most 400.00), ...
+
+Sign-off counts the same 38 nets as OpenROAD's check (route-13: 514).
+Its routing check passed every item on the layout, and only the pending
+row failed, since nothing was left under it:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 1516 s
+         fail pending/*: nothing fails under the pending row lmux:routing: remove the row
+         note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The row was removed.

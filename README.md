@@ -52,8 +52,8 @@ stands in `signoff/pending`.
 | lane clock minus data at ss | under 0.5 ns | at most 0.194 ns after the tree | lanes-14, fdd4cd5 |
 | slew, capacitance, fanout | none over their limits | none after placement; 27, 26 and 7 pins at global route, most on antenna diodes (open) | elec-14, 70a41c4 |
 | global route overflow | none | none on route-15's tree with 0.45 of met1 and 0.3 of met2 held back (18 min); 65 in 52 gcells at 0.5 (route-15) | route-16a and route-16, e9adcd8; route-15, 9fb1995 |
-| detailed route violations | none | 0 after 14 rounds (1 h 59 min on 10 threads); the stage's antenna repair then adds diodes and routes again | route-16, e9adcd8 |
-| DRC, LVS, antennas | none | 32,315 DRC, 2,197 LVS shorts, 514 antenna nets (open) | route-13 sign-off, 8317d82 |
+| detailed route violations | none | 0 after 14 rounds (1 h 59 min on 10 threads), and 0 again after the stage's antenna repair; sign-off's routing check passes on its layout | route-16, e9adcd8 |
+| DRC, LVS, antennas | none | 38 antenna nets on route-16's layout (open); route-13: 32,315 DRC, 2,197 LVS shorts, 514 antenna nets | sign-off antenna on route-16, e9adcd8; route-13 sign-off, 8317d82 |
 | static IR drop | at most 3% per rail | 0.061% | route-13 sign-off, 8317d82 |
 | power at tt with the workload's activity | | 239.6 mW, SRAMs estimated | route-13 sign-off, 8317d82 |
 | gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, power, corners, parasitics, constraints | sign-off | pass | route-13 sign-off, 8317d82 |
