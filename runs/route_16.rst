@@ -264,4 +264,17 @@ row failed, since nothing was left under it:
          note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-The row was removed.
+The row was removed. LVS passed every item on the same layout, with the
+SRAMs as black boxes (the kit's), and its pending row was removed too:
+
+.. code-block:: text
+
+   FAIL  lvs          11 of 12 items passed, 2778 s
+         fail pending/*: nothing fails under the pending row lmux:lvs: remove the row
+         note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+
+Not read: sign-off's DRC of this layout (``--only drc``) was at line 529 of
+the kit's 912-line deck after 38 minutes when this record was written, and
+the ECO stage was still in its incremental global route, where it had
+dropped the trunk's wire rule for congestion (GRT-0273). Neither result is
+in this record.

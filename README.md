@@ -26,8 +26,9 @@ committed flow from route-15's clock tree through global and detailed
 routing: global route had no overflow, and the detailed router reached zero
 violations in 14 rounds. Its setup at ss with global-route parasitics is
 -3.51 ns, because nets that cross the macro row run several times their
-length round it, and no sign-off has read its layout yet. Every open item
-stands in `signoff/pending`.
+length round it. Sign-off's routing and LVS checks pass on its layout, 38
+nets break the antenna rule, and its DRC run had not ended at the time of
+writing. Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
@@ -53,7 +54,7 @@ stands in `signoff/pending`.
 | slew, capacitance, fanout | none over their limits | none after placement; 27, 26 and 7 pins at global route, most on antenna diodes (open) | elec-14, 70a41c4 |
 | global route overflow | none | none on route-15's tree with 0.45 of met1 and 0.3 of met2 held back (18 min); 65 in 52 gcells at 0.5 (route-15) | route-16a and route-16, e9adcd8; route-15, 9fb1995 |
 | detailed route violations | none | 0 after 14 rounds (1 h 59 min on 10 threads), and 0 again after the stage's antenna repair; sign-off's routing check passes on its layout | route-16, e9adcd8 |
-| DRC, LVS, antennas | none | 38 antenna nets on route-16's layout (open); route-13: 32,315 DRC, 2,197 LVS shorts, 514 antenna nets | sign-off antenna on route-16, e9adcd8; route-13 sign-off, 8317d82 |
+| DRC, LVS, antennas | none | on route-16's layout: LVS passes (SRAMs as black boxes), 38 antenna nets (open), DRC not yet read (open); route-13: 32,315 DRC, 2,197 LVS shorts, 514 antenna nets | sign-off lvs and antenna on route-16, e9adcd8; route-13 sign-off, 8317d82 |
 | static IR drop | at most 3% per rail | 0.061% | route-13 sign-off, 8317d82 |
 | power at tt with the workload's activity | | 239.6 mW, SRAMs estimated | route-13 sign-off, 8317d82 |
 | gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, power, corners, parasitics, constraints | sign-off | pass | route-13 sign-off, 8317d82 |
