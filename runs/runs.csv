@@ -28,7 +28,7 @@ route-16a,lmux,12,global route of route-15's tree with 0.45/0.3/0/0 reserve on m
 route-16b,lmux,12,global route of route-15's tree with 0.5/0.25/0/0 reserve (2 threads; stopped after 50 rounds with overflow left),,,,,,,,,,not finished,not routed,route_16.rst
 route-16c,lmux,12,global route of route-15's tree with 0.5/0.3/0/0 and 100 overflow rounds (2 threads; stopped at round 45),,,,,,,,,,not finished,not routed,route_16.rst
 route-16d,lmux,12,global route of route-15's tree with 0.5/0.3/0/0 and no non-default rule on the trunk (2 threads; stopped at round 46),,,,,,,,,,not finished,not routed,route_16.rst
-route-16,lmux,12,the committed flow of e9adcd8 from route-15's tree through global and detailed route (10 threads),,,,,-3.51,-5283,,,,none,0 router violations after 14 rounds and 10 more after antenna repair; 38 antenna nets by OpenROAD,route_16.rst
+route-16,lmux,12,the committed flow of e9adcd8 from route-15's tree through global and detailed route (10 threads),,,,,-3.51,-5283,,,,none,0 router violations after 14 rounds and 10 more after antenna repair; sign-off routing and LVS pass; 38 antenna nets; DRC not read,route_16.rst
 place-16u,lmux,12,global placement with the south units in an exclusive region (3 threads; not taken),,,,,,,,,,not routed,not routed,route_16.rst
 place-16v,lmux,12,"global placement with lanes, segmenters and write crossbar in an exclusive region (3 threads; not taken)",,,,,,,,,,not routed,not routed,route_16.rst
 clock-16,lmux,12,tree with clkinv_16 mid level on route-15's placement (3 threads; not taken),,,,,-0.86,-1045,,,0.10,not routed,not routed,clock_16.rst
