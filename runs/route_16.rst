@@ -278,3 +278,75 @@ the kit's 912-line deck after 38 minutes when this record was written, and
 the ECO stage was still in its incremental global route, where it had
 dropped the trunk's wire rule for congestion (GRT-0273). Neither result is
 in this record.
+
+Whole sign-off of the study layout
+----------------------------------
+
+A later session ran the whole sign-off on the same study folder
+(``signoff run signoff/lmux.toml -D flow=build/flow/s9x -j 4``, 2 h 35 min)
+and our own checks on its final database. The verdict was SIGNOFF FAIL, with
+24 checks passed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 9314 s
+         fail pending/*: nothing fails under the pending row lmux:drc: remove the row
+         note: density was not checked
+   OPEN  antenna      0 of 1 items passed   (38 nets)
+   OPEN  slack        37 of 45 items passed
+         fail setup/func/ss_100C_1v60: -4.0698 ns ... 7050 of 50223 endpoints miss, by 9323 ns in all
+         fail hold/func/ss_100C_1v60: -0.80933 ns, u_buffer_manager/g_row[278].row_value[7]_reg/Q
+              to u_buffer_manager/g_row[156].row_value[7]_reg/SCD; 20 of 49511 endpoints miss
+         fail hold/func/ff_n40C_1v95: -0.35 ns ... 123 of 49511 endpoints miss
+         fail recovery/func/ss_100C_1v60: -0.23996 ns, u_core_reset/stage2_reg/Q to
+              u_write_xbar/lookup_valid_reg/RESET_B; 3 of 6677 endpoints miss
+   OPEN  clocks       26 of 28 items passed
+         fail slew/func/tt_025C_1v80: 1285.3 ps (at most 150),
+              u_buffer_manager/g_row[156].row_value[6]_reg/CLK; 195 of 24389 pins over
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 1369 pins over; worst u_segmenter2/_11268_/B 5.609 ns
+   FAIL  record       25 of 34 items passed   (runs/signoff.csv holds route-13's figures)
+
+The kit's DRC deck (236 KLayout rules) finds nothing in the GDS, so the
+``lmux:drc`` row left the pending list. Equivalence, the RTL match, gate
+simulation, structure, crossings, placement, macros, grid, power (242.5 mW
+at tt with the workload), IR drop (0.054% on VDD, 0.061% on VSS), corners,
+parasitics, constraints and exceptions passed. Hold fails only on scan hops
+between link table rows behind different clock gates, whose gated branch
+arrives up to 1.5 ns later than elsewhere. Setup at tt and ff passes (+2.00
+and +2.07 ns).
+
+Our checks on the same database (``make -f checks/checks.mk checks`` and
+``make lane-report``):
+
+========================  =======================================  ======
+check                     figure                                   result
+========================  =======================================  ======
+clock report, final       5.606 ns latest, 1.959 ns derated skew   fail
+clock report, tree        4.057 ns latest, 0.735 ns derated skew   fail
+lane report               margins at least 0.887 ns, spread at     pass
+                          most 0.032 ns, both corners
+utilization               51.2% (at most 68%)                      pass
+scan shift                17 chains, 1,952 cycles                  pass
+four-state                22 control outputs known                 pass
+========================  =======================================  ======
+
+The lane report (doc/lane_report.rst) now comes from this layout, and the
+``lanes`` row left the pending list. On the clock, the latest registers sit
+behind the link table's row clock gates. On the routed layout the gate spine
+drives 1.02 pF (0.69 pF at the tree), a gate branch 0.77 pF and 1.31 ns, its
+clkinv_4 group 1.39 ns at 0.94 ns input slew, and a gate leaf net 0.42 pF with
+21 antenna diodes. The 1,166 gate leaf nets have a half-perimeter of 294 um at
+the median and up to 670 um for three or four flops, and 420 of them carry
+diodes, 1,202 diodes on 438 clock nets in all. The row's flops are scattered by
+the read multiplexers of their bits.
+
+The views of ``make views`` were built from this database and read back
+together (HANDOFF PASS): 261 ports, every abstract pin on its side and layer,
+no loaded net without parasitics, and the netlist with SPEF and SDC giving the
+database's worst setup (-4.034 ns) and hold (-0.801 ns) at ss.
+
+The ECO stage on route-16 (``make flow-eco``) spent 1 h 35 min in its
+incremental global route of 6,488 nets, and its detailed route had not left
+round 0 after 1 h 30 min when this was written. An ECO that long does not fit
+the closing run, so the next ECO must touch far fewer nets.

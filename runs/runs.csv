@@ -33,3 +33,4 @@ place-16u,lmux,12,global placement with the south units in an exclusive region (
 place-16v,lmux,12,"global placement with lanes, segmenters and write crossbar in an exclusive region (3 threads; not taken)",,,,,,,,,,not routed,not routed,route_16.rst
 clock-16,lmux,12,tree with clkinv_16 mid level on route-15's placement (3 threads; not taken),,,,,-0.86,-1045,,,0.10,not routed,not routed,clock_16.rst
 place-16d,lmux,12,placement at density 0.45 to the tree and its global route (3 threads; global route stopped after 136 rounds with overflow),,,,,-0.65,-547,,,0.10,not cleared,not routed,route_16.rst
+route-16s,lmux,12,whole sign-off and our checks on route-16's study layout (fill and GDS from the route without the ECO stage; 4 jobs),,24389,1518300,51.2,-4.070,-9323,1.237,0.000,-0.350,none,"0 DRC (kit deck), LVS pass, 38 antenna nets",route_16.rst

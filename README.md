@@ -24,11 +24,12 @@ fixed stage by stage, each judged on its own run (`runs/route_14.rst`,
 run. Route-16 (`runs/route_16.rst`, flow of commit e9adcd8) took the
 committed flow from route-15's clock tree through global and detailed
 routing: global route had no overflow, and the detailed router reached zero
-violations in 14 rounds. Its setup at ss with global-route parasitics is
--3.51 ns, because nets that cross the macro row run several times their
-length round it. Sign-off's routing and LVS checks pass on its layout, 38
-nets break the antenna rule, and its DRC run had not ended at the time of
-writing. Every open item stands in `signoff/pending`.
+violations in 14 rounds. The whole sign-off of its layout (fill and GDS
+taken from the route without the ECO stage) ended `SIGNOFF FAIL` with 24
+checks passed: DRC, LVS, routing, IR drop and power pass, and setup at ss
+misses by 4.07 ns, because wires along the strip sit inside one cycle. Our
+lane report passes on it, and our clock report fails (5.61 ns insertion).
+Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
@@ -42,22 +43,22 @@ writing. Every open item stands in `signoff/pending`.
 | mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 10), 19 of 20 in control (survivor 99; 2 proved equivalent) | sign-off mutants, 7ff63c2 |
 | cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
-| utilization of the final layout | at most 68% | 49.5% | route-13 sign-off, 8317d82 |
-| setup at ss, func | slack at least 0 | -9.99 ns on the final layout, with no repair after global route (open); -3.51 ns at the end of global route with repair and antenna diodes (route-16) | route-13 sign-off, 8317d82; route-16, e9adcd8 |
-| setup at tt and ff, func; shift at every corner | slack at least 0 | +0.50 ns tt, +1.84 ns ff; shift +1.21 ns ss | route-13 sign-off, 8317d82 |
-| hold at every corner, both modes | slack at least 0 | +0.026 ns worst (tt) | route-13 sign-off, 8317d82 |
-| core clock insertion at ss | at most 4.0 ns | 4.05 ns latest after the tree, 4.16 ns at global route (open); route-13's final layout 6.86 ns | clock-14, 828a12c |
-| core clock skew at ss | at most 0.7 ns derated | 0.73 ns after the tree, 0.84 ns at global route (open); route-13's final layout 2.28 ns | clock-14, 828a12c |
-| clock pin slew at tt | at most 150 ps | 21 core clock pins over at global route (0.164 ns worst), the lane capture pins up to 0.67 ns (open); route-13 sign-off 21,222 pins | clock-14, 828a12c |
-| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins met, spread at most 0.030 ns after the tree (route-13's final layout: 0.644 ns on lane 0) | lanes-14, fdd4cd5 |
-| lane clock minus data at ss | under 0.5 ns | at most 0.194 ns after the tree | lanes-14, fdd4cd5 |
-| slew, capacitance, fanout | none over their limits | none after placement; 27, 26 and 7 pins at global route, most on antenna diodes (open) | elec-14, 70a41c4 |
+| utilization of the final layout | at most 68% | 51.2% | route-16 study layout, e9adcd8 |
+| setup at ss, func | slack at least 0 | -4.07 ns on the final layout, 7,050 of 50,223 endpoints (open) | route-16 sign-off, e9adcd8 |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.07 ns ff; shift +1.24 ns ss | route-16 sign-off, e9adcd8 |
+| hold at every corner, both modes | slack at least 0 | -0.81 ns ss, -0.57 ns tt, -0.35 ns ff, only on scan hops between link table rows behind different clock gates (open) | route-16 sign-off, e9adcd8 |
+| core clock insertion at ss | at most 4.0 ns | 5.61 ns latest on the final layout, behind the link table's row clock gates; 4.06 ns after the tree (open) | route-16 study layout, e9adcd8 |
+| core clock skew at ss | at most 0.7 ns derated | 1.96 ns on the final layout; 0.74 ns after the tree (open) | route-16 study layout, e9adcd8 |
+| clock pin slew at tt | at most 150 ps | 195 of 24,389 pins over, 1,285 ps worst, at link table rows (open) | route-16 sign-off, e9adcd8 |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.887 ns, spread at most 0.032 ns at both corners (doc/lane_report.rst) | route-16 study layout, e9adcd8 |
+| lane clock minus data at ss | under 0.5 ns | at most 0.209 ns | route-16 study layout, e9adcd8 |
+| slew, capacitance, fanout | none over their limits | 1,369 pins over the slew limit and 159 over capacitance at ss, most on nets loaded with antenna diodes after repair (open) | route-16 sign-off, e9adcd8 |
 | global route overflow | none | none on route-15's tree with 0.45 of met1 and 0.3 of met2 held back (18 min); 65 in 52 gcells at 0.5 (route-15) | route-16a and route-16, e9adcd8; route-15, 9fb1995 |
 | detailed route violations | none | 0 after 14 rounds (1 h 59 min on 10 threads), and 0 again after the stage's antenna repair; sign-off's routing check passes on its layout | route-16, e9adcd8 |
-| DRC, LVS, antennas | none | on route-16's layout: LVS passes (SRAMs as black boxes), 38 antenna nets (open), DRC not yet read (open); route-13: 32,315 DRC, 2,197 LVS shorts, 514 antenna nets | sign-off lvs and antenna on route-16, e9adcd8; route-13 sign-off, 8317d82 |
-| static IR drop | at most 3% per rail | 0.061% | route-13 sign-off, 8317d82 |
-| power at tt with the workload's activity | | 239.6 mW, SRAMs estimated | route-13 sign-off, 8317d82 |
-| gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, power, corners, parasitics, constraints | sign-off | pass | route-13 sign-off, 8317d82 |
+| DRC, LVS, antennas | none | DRC 0 by the kit's deck, LVS passes (SRAMs as black boxes), 38 antenna nets (open) | route-16 sign-off, e9adcd8 |
+| static IR drop | at most 3% per rail | 0.054% VDD, 0.061% VSS | route-16 sign-off, e9adcd8 |
+| power at tt with the workload's activity | | 242.5 mW, SRAMs estimated | route-16 sign-off, e9adcd8 |
+| gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, power, corners, parasitics, constraints | sign-off | pass | route-16 sign-off, e9adcd8 |
 | CI wall time | about 20 minutes | 15 min 39 s with six threads, beside another build's routing | CI dry run of a clean clone of 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
@@ -90,11 +91,13 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
 - Placements that held the units to the plan's bands either spread them to
   the ends again (0.35) or overflowed global route (0.55), see
   `runs/route_14.rst`.
-- The core clock misses both its limits by a little: every tap lies about
-  6.4 mm of wire from the west pin, which takes 2.4 to 2.5 ns at ss before the
-  three levels under the tap. About 650 antenna diodes land on the row gates'
-  leaf nets, and the lane capture flops, driven straight from their root,
-  exceed the 150 ps clock slew at tt.
+- The core clock meets neither limit on the routed layout. After the tree it
+  missed by a little (4.06 ns, 0.74 ns), but on route-16's layout the link
+  table's row clock gate branch takes 1.5 ns more: its spine and branch nets
+  route 30 to 60% heavier than estimated, and its gate leaf nets run 300 to
+  670 um to three or four scattered flops of a row and carry up to 22
+  antenna diodes (1,202 diodes on 438 clock nets). The same branch causes the
+  hold misses on scan hops between rows.
 - Antenna repair after global route puts diodes on nets that repair_design
   has already sized, and those nets carry the remaining slew and capacitance
   misses.
