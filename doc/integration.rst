@@ -9,10 +9,12 @@ netlists, SPEF and SDC, together with the lane report (see Lane capture report).
 ``make lane-report`` writes the lane report. None of the views is committed.
 
 The block is not signed off. The README's table of targets gives every open
-item with its figure. The figures in these notes come from run route-13 (flow
-commit 8317d82) unless another run is named. Its router stopped after its first
-round, so its layout still has shorts and DRC violations, and its views serve
-to try the hand-off path, not to build a chip.
+item with its figure. The figures in these notes come from run route-16 (flow
+commit e9adcd8) unless another run is named, on the layout that fill and the
+final stage made from its detailed route without the ECO stage. That layout is
+routed to zero violations and passes DRC and LVS, but it misses setup at ss by
+4.07 ns and the core clock limits, so its views serve to try the hand-off path
+and to start the chip's floorplan, not to close the chip's timing.
 
 Views
 -----
@@ -59,7 +61,7 @@ Outline and pins
 The die is 5,539.08 x 1,124.32 um with its origin at the south-west corner, and
 the core lies about 10 um inside it. The floorplan script places the pins on
 met2 on the south and north edges and on met3 on the west edge. The east edge
-has no pins. We measured the pins of route-13 from its final database:
+has no pins. We measured the pins of route-16 from its final database:
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +188,8 @@ VDD and VSS straps alternate 13.6 um apart. The chip feeds them on met5, by
 straps of its own laid along them or at their west ends, and every strap must
 be fed, since the drop below was computed with a source on each of them.
 
-With the activity of the sustained workload, sign-off of route-13 gives
-239.6 mW at tt and a static drop of 0.061% (1.1 mV) on the worst rail, against
+With the activity of the sustained workload, sign-off of route-16 gives
+242.5 mW at tt and a static drop of 0.061% (1.1 mV) on the worst rail, against
 3% for each rail. The SRAM power in that figure is an estimate. The drop adds
 to the chip's own, so the chip's share of the 3% is what the block leaves.
 
@@ -227,9 +229,10 @@ block. The constraints take 0.36 ns of setup and 0.05 ns of hold uncertainty,
 5% derates on cells and nets, and 10% on the SRAMs.
 
 The core clock tree is the block's own, from the ``core_clk`` pin to its
-registers. Its insertion at ss is 5.67 ns on average at sign-off and
-6.86 ns at the latest register (our clock report on the final layout), against
-a limit of 4.0 ns, which is open. Each lane clock drives its capture flops from
+registers. Its insertion at ss is 4.17 ns on average and 5.61 ns at the
+latest register (our clock report on the final layout), against a limit of
+4.0 ns, which is open. The latest registers are the link table rows behind
+their clock gates. Each lane clock drives its capture flops from
 a root buffer next to the lane pins.
 
 Port budgets
@@ -349,7 +352,7 @@ shifts on its own clock and all six clocks must run in the shift mode:
 
    * - chains
      - clock
-     - flops (route-13)
+     - flops (route-16)
    * - 0 to 3
      - ``lane0_clk`` to ``lane3_clk``
      - 313 each
@@ -361,15 +364,15 @@ shifts on its own clock and all six clocks must run in the shift mode:
      - 1,866 to 1,886
 
 The clock gates are ``sdlclkp`` cells whose test enable is ``scan_en``. Our scan
-simulation of the final netlist of route-13 shifted a pattern through all 17
-chains in 1,950 cycles. Only the shift mode is constrained. A capture mode has
+simulation of the final netlist of route-16 shifted a pattern through all 17
+chains in 1,952 cycles. Only the shift mode is constrained. A capture mode has
 no constraints yet, so capture timing at speed is not covered.
 
 Timing models
 -------------
 
 The Liberty views model the block in the functional mode at one corner each,
-with the parasitics extracted from its final layout. The views of route-13
+with the parasitics extracted from its final layout. The views of route-16
 hold these arcs:
 
 .. list-table::
@@ -420,9 +423,9 @@ corner with a 10% derate. These figures rest on it and are estimates:
 
 - the setup and hold slack of every path that starts or ends at an SRAM, in
   the block's sign-off at ss and ff
-- the power of 239.6 mW and the static drop of 0.061% of route-13, through the
+- the power of 242.5 mW and the static drop of 0.061% of route-16, through the
   SRAMs' share of the power
 
 No arc of the timing models starts or ends at an SRAM pin (checked when the
-views of route-13 were written), and no SRAM lies on a lane capture path, so
+views of route-16 were written), and no SRAM lies on a lane capture path, so
 neither the models nor the lane report rest on the typical SRAM view.

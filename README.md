@@ -13,15 +13,12 @@ sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 Route-16 after the detailed router reached zero violations and fill, drawn by `scripts/layout_picture.py` (as `make flow-layout-picture` does) from a study folder that ran fill and the final stage on it without the ECO stage. The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The RTL is frozen (see the specification, Outline at
-RTL freeze), and the flow has every stage from RTL to GDS. The only pass to
-GDS so far, route-13 (`runs/route_13.rst`, flow of commit 8317d82), ran
-`make signoff` with two study settings, no timing repair after global route
-and one round of the detailed router, and left 301,289 router violations.
-Its sign-off ended `SIGNOFF OPEN` with 21 checks passed
-(`runs/signoff.csv`). Since then the causes of its misses were measured and
-fixed stage by stage, each judged on its own run (`runs/route_14.rst`,
-`runs/lanes_14.rst`, `runs/electrical_14.rst`), but no new pass to GDS has
-run. Route-16 (`runs/route_16.rst`, flow of commit e9adcd8) took the
+RTL freeze), and the flow has every stage from RTL to GDS. Route-13
+(`runs/route_13.rst`, flow of commit 8317d82) ran `make signoff` with two study
+settings, no timing repair after global route and one round of the detailed
+router, and left 301,289 router violations. The causes of its misses were then
+measured and fixed stage by stage (`runs/route_14.rst`, `runs/lanes_14.rst`,
+`runs/electrical_14.rst`). Route-16 (`runs/route_16.rst`, flow of commit e9adcd8) took the
 committed flow from route-15's clock tree through global and detailed
 routing: global route had no overflow, and the detailed router reached zero
 violations in 14 rounds. The whole sign-off of its layout (fill and GDS
