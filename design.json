@@ -12,6 +12,7 @@
     "rtl/write_xbar.sv",
     "rtl/read_xbar.sv",
     "rtl/framer.sv",
+    "rtl/close_register.sv",
     "rtl/slice_timer.sv",
     "rtl/apb_regs.sv",
     "rtl/lmux.sv"

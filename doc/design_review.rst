@@ -6,7 +6,7 @@ requirements and the plan, and reviewed a second time by reading. Each row
 below is a fault shown by a concrete case, with the fix that the specification
 now carries and the test or run that covers it. Rows R1 to R10 come from the
 first review and rows S1 to S5 from the second. Row B1 was found later in the
-bench runs of the RTL.
+bench runs of the RTL, and row L1 in the timing of the first routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +190,23 @@ bench runs of the RTL.
      - the bench's framer gap check in every run, and the ``lockout`` case
        with every channel on one link and data only in the last channel of
        the table
+   * - L1
+     - On the routed layout of run route-16, extracted, setup at ss missed by
+       up to 4.03 ns on 7,050 endpoints. The write grant carried two
+       strip-long wires in one cycle (queue heads to the banks and the grant
+       back to the pops), the slice close, the block allocation and the
+       shadow index each crossed the strip from one unit to all lanes, and the
+       framers had paths of 35 to 44 gates.
+     - high
+     - A push register at each write queue, and a copy of the bank requests
+       and round-robin pointers at every queue and bank that computes the
+       same grant. The last close stage at each unit that takes the close.
+       Block offers with a spare per group, ahead of the requests. A register
+       behind each eighth of the link table. Tree-shaped searches and
+       registered flags and predictions in the framers. The link ports keep
+       every cycle.
+     - every bench run, unchanged, whose 21 figures equal those of the
+       earlier RTL; for the framer change and for the write crossbar change
+       alone, traces of the framer and read crossbar ports and of the link
+       words that equal the earlier RTL's in all ten runs; timing of run
+       rtl-17 after the tree and at global route

@@ -115,12 +115,15 @@ Block allocation and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Free blocks are kept in a 512-bit free map. The map is split into four groups
-by the two low bits of the block number. Each group offers its lowest free
-block in every cycle, so up to four blocks are handed out per cycle, one to
-each lane at most. Both the order of the groups and the order of the lanes
-rotate, the lanes once every four cycles, which keeps the groups equally used
-and spreads the bank offsets. With the groups in a fixed order, group 0 ran
-empty first and lanes were left with no block in hand at 290 of 512 blocks.
+by the two low bits of the block number. Each group holds an offer and a spare,
+its lowest free blocks, which leave the map when they are loaded. The map loads
+a block whenever the spare is empty, so it never waits for the requests of the
+cycle. Each group offers one block in every cycle, so up to four blocks are
+handed out per cycle, one to each lane at most. Both the order of the groups
+and the order of the lanes rotate, the lanes once every four cycles, which
+keeps the groups equally used and spreads the bank offsets. With the groups in
+a fixed order, group 0 ran empty first and lanes were left with no block in
+hand at 290 of 512 blocks.
 
 Each lane keeps up to three blocks in hand, taken in advance from the offers,
 so that a half word that needs a new block never waits for the allocator.
@@ -129,8 +132,9 @@ Blocks in hand count as occupied.
 A block is allocated when the first half word that needs it arrives: the first
 half word of a microslice, and every eighth after it. A block is freed when the
 framer has read its last word, and it can be offered again from the second
-cycle after that. Total occupancy is the number of blocks that are not in the
-free map.
+cycle after that. Total occupancy is the number of blocks handed to the lanes
+and not yet freed. The offers and spares, up to eight blocks, are neither in
+the map nor counted.
 
 We free blocks as they are read, not a whole slice at a time, because the
 whole-slice budget does not hold. If a slice is still being sent at the next
@@ -168,31 +172,67 @@ Write path
 The write path takes these core cycles:
 
 #. ``lane_rx``: FIFO read into the lane word register.
-#. ``segmenter``: decode, and the comparison of the channel's occupancy with
-   its fair share.
-#. ``segmenter``: channel state lookup, block decision and packing. A completed
-   word with its bank and row enters the lane's write queue.
+#. ``segmenter``: decode, which takes the channel's occupancy and fair share
+   into the stage registers.
+#. ``segmenter``: the comparison of occupancy and fair share, the block
+   decision, which each channel makes from its own state, then channel state
+   lookup and packing. A completed word with its bank and row is pushed to the
+   lane's write queue.
+#. ``write_xbar``: the push register at the queue holds the word, which enters
+   the queue, or its head register when the queue is empty.
 #. ``write_xbar``: each data bank grants one of the queue heads that target it,
-   round-robin over the four lanes, and loads its bank write register. The
-   granted queue pops in the same cycle.
+   round-robin over the four lanes, starting after the lane granted last, and
+   loads its bank write register. The granted queue pops in the same cycle.
 #. The SRAM writes on port 0.
 
-Each lane has its own write queue of 16 entries. The segmenter never stalls:
-it takes one lane word in every cycle in which the FIFO has one. A word that
-finds its queue full is lost and sets a sticky error flag. The in-step cases at
-100% occupancy queue at most one entry, because the bank offsets spread them.
-The depth is set by random channel mixes instead, where head-of-line blocking
-at the banks queued up to 13 entries at 16 channels and 14 at 20 channels over
+The push register gives the segmenter's packing and the wire to the queue a
+cycle of their own. The grant is computed at every lane's queue, to pop, and at
+every bank, to select the head data. Each queue and each bank keeps its own
+copy of the bank requests of the four heads and of the four round-robin
+pointers. The request copies are loaded in every cycle from the next head of
+each queue, so all eight copies give the same grant in the same cycle, and the
+order is that of a single arbiter. A cycle thus carries one wire along the
+strip at most, either a next request on its way to the copies or the head data
+on its way to a bank, beside the grant that the bank computes there. The copies
+are kept as separate registers in synthesis, and an assertion checks in
+simulation that they agree.
+
+Each lane has its own write queue of 16 entries, the head register and 15
+behind it. The segmenter never stalls: it takes one lane word in every cycle
+in which the FIFO has one. A word that finds its queue full as it leaves the
+push register is lost and sets a sticky error flag. The push register delays
+the words of all four lanes by the same cycle, so for the same pushes each
+queue holds what it held without the register, one cycle later, and a word is
+lost only where it would have been lost before. The in-step cases at 100%
+occupancy queue at most one entry, because the bank offsets spread them. The
+depth is set by random channel mixes instead, where head-of-line blocking at
+the banks queued up to 13 entries at 16 channels and 14 at 20 channels over
 100,000 cycles in the unit simulation of the write path.
 
 At a close each segmenter copies every channel's descriptor fields (start,
 length, truncation flag) and its pending half word, with that word's bank and
 row, into a shadow set, and clears the live set for the new slice. The pending
 half words are then written, padded, through the queue in cycles in which the
-live traffic pushes no word and the queue has at least two free entries. After
-the last of them, and once the link table writes of the closed slice are done,
-the lane's close token enters the queue. A token needs no bank write and pops
-when it reaches the head.
+live traffic pushes no word and ``wq_free`` is at least 2. ``wq_free`` counts
+the push register as taken, so it is 15 less the queue entries, and zero for a
+full queue. A padded word thus finds room, and so does a live word in the next
+cycle. After the last padded word, and once the link table writes of the
+closed slice are done, the lane's close token enters the queue. A token needs
+no bank write and pops when it reaches the head.
+
+The queue depth covers the padded words on top of the worst in-step traffic.
+A padded word is pushed only while the queue holds at most 13 entries, so with
+a live word in the push register and another one in the next cycle the queue
+reaches 16 entries at most, and padded words never cause a loss. A lane has at
+most ``CHANNELS`` padded words at a close. At 12 channels the one live entry of
+the in-step cases and all 12 padded words take 13 entries, so no padded word
+waits. At 16 and 20 channels the last ones can wait for the queue to drain.
+In ``make bench`` on this RTL, with a count of the queue entries bound into the
+bench build (not kept), the queues held at most one entry in ``instep`` and
+five in ``hot``, two and five words with the push register, and 11 entries at
+most in any run (``remap``). Every run gave the same queue peaks, and the same
+link words in the same cycles, as the RTL of commit 70e93cf, which has neither
+the push register nor the copies.
 
 Descriptor tables
 ~~~~~~~~~~~~~~~~~
@@ -220,7 +260,7 @@ at most at 20 channels, which is well inside the 128-cycle minimum spacing of
 closes. The shadow sets are free once the writer is done and every lane has
 pushed its close token. The token waits for the lane's link writes, which
 take at most 64 cycles after the close at 16 channels and 80 at 20. A slice is complete when its writer is
-done and the close tokens of all four lanes have popped.
+done and the close tokens of all four lanes have reached their queue heads.
 
 Link frame
 ~~~~~~~~~~
@@ -331,6 +371,10 @@ counter. A watchdog request that is not accepted waits, with its count
 stopped, until it is. A marker and a watchdog request in one cycle make one
 close. The close pulse reaches every segmenter, the write crossbar and both
 framers two register stages after the decision, in the same cycle for all.
+The first stage is in the slice timer. The second is copied at each of these
+units, inside each segmenter and in a close register beside the write
+crossbar and each framer, so that the wire along the strip has a cycle of
+its own.
 
 The watchdog restart on an ignored marker keeps slices aligned to the marker.
 Without it, a marker that comes just after a watchdog close would be ignored at
@@ -557,10 +601,12 @@ broadcasts total occupancy and the channel of every freed block to all four
 segmenters.
 
 The link table is 4,608 flops, whose rows are clocked through one clock gate
-each, with one write port and one read port. Each lane has a 16-entry queue of
-link writes in the buffer manager, drained round-robin at one write per cycle.
-A lane makes at most 16 + W / 8 link writes in any W cycles, so with the drain
-shared fairly among four lanes no queue holds more than 16 entries.
+each, with one write port and one read port. The read port registers the
+selected row of each eighth of the table at the read, and the eighth is
+selected behind that register in the next cycle. Each lane has a 16-entry queue
+of link writes in the buffer manager, drained round-robin at one write per
+cycle. A lane makes at most 16 + W / 8 link writes in any W cycles, so with the
+drain shared fairly among four lanes no queue holds more than 16 entries.
 
 Unit interfaces
 ---------------
@@ -580,8 +626,11 @@ All signals are on ``core_clk``. Indices ``L`` are lanes, ``f`` framers.
    * - ``overflow``
      - lane_rx L to apb_regs
      - sticky FIFO overflow flag, core domain
+   * - ``close_stage``, ``close_stage_slice[15:0]``, ``close_stage_slot[2:0]``
+     - slice_timer to segmenters and close registers, registered
+     - the close one cycle ahead, with the number and slot of the slice
    * - ``close``, ``close_slice[15:0]``, ``close_slot[2:0]``
-     - slice_timer to segmenters, write_xbar, framers, registered
+     - close register to write_xbar and framer f, registered
      - one-cycle close pulse with the number and slot of the slice that closes
    * - ``cfg_map[NCH-1:0]``, ``cfg_quota[4*NCH-1:0]``, ``cfg_watermark[8:0]``,
        ``cfg_slice_length[15:0]``
@@ -617,13 +666,16 @@ All signals are on ``core_clk``. Indices ``L`` are lanes, ``f`` framers.
    * - ``link_rd_en``, ``link_rd_block[8:0]``, ``link_rd_next[8:0]``
      - framer f to buffer_manager and back
      - link table read; framer ``f`` may read only when ``link_phase == f``,
-       and the result is valid in the next cycle
+       and the result is valid in the next cycle, after an 8:1 multiplexer
+       behind the read register; both framers see the last read
    * - ``wq_push``, ``wq_token``, ``wq_bank[1:0]``, ``wq_row[8:0]``,
        ``wq_data[31:0]``, ``wq_free[4:0]``
-     - segmenter L to write_xbar, and free entries back
+     - segmenter L to the push register of its write queue, and free entries
+       back (registered)
      - write queue input; a token carries no data
    * - ``shadow_index[6:0]``, ``shadow_data[24:0]``
-     - write_xbar to segmenters, and back, registered
+     - write_xbar to segmenter L, from an index counter of its own for each
+       lane, and back, registered
      - descriptor writer read of one channel's shadow entry, one cycle after
        the index: truncation flag [24], length [23:11], start address [10:0];
        a segmenter drives zero for channels of other lanes
@@ -940,9 +992,13 @@ leaves about 11 ns per stage at ss, 100 C, 1.60 V.
    * - lane pin to capture flop
      - under 50 um
      - window from 2.5 ns before to 1.0 ns after the lane clock edge at the pin
-   * - queue head to bank write register, and grant back to the queue
+   * - queue head to bank write register, beside the grant computed at the
+       bank
      - 3.9 mm (lane 0 to bank 3)
-     - about 8 ns in one cycle
+     - one cycle
+   * - next queue head to the request copies of every queue and bank
+     - 3.9 mm
+     - one cycle
    * - framer to bank read request register, and grant back
      - 3.9 mm
      - one cycle

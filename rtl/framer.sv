@@ -60,14 +60,23 @@ module framer #(
   localparam logic [NCH-1:0] MASK_ONE = NCH'(1);
 
   // LOWEST SET BIT AND ITS INDEX
+  // The prefix OR doubles its span at each level, so that the search is a tree and not a ripple chain.
   function automatic logic [NCH-1:0] lowest_bit(input logic [NCH-1:0] mask);
-    lowest_bit = mask & (~mask + MASK_ONE);
+    logic [NCH-1:0] below;
+    below = {mask[NCH-2:0], 1'b0};
+    for (int span = 1; span < NCH; span = span * 2) begin
+      below = below | (below << span);
+    end
+    lowest_bit = mask & ~below;
   endfunction
 
   function automatic logic [6:0] bit_index(input logic [NCH-1:0] onehot);
-    bit_index = '0;
-    for (int i = 0; i < NCH; i++) begin
-      bit_index = bit_index | ({7{onehot[i]}} & 7'(i));
+    logic [NCH-1:0] taps;
+    for (int b = 0; b < 7; b++) begin
+      for (int i = 0; i < NCH; i++) begin
+        taps[i] = i[b];
+      end
+      bit_index[b] = |(onehot & taps);
     end
   endfunction
 
@@ -83,6 +92,19 @@ module framer #(
     crc_word = value;
   endfunction
 
+  // Taps of each CRC bit in {crc, data}, so that every bit is one balanced XOR tree
+  function automatic logic [15:0][47:0] crc_taps();
+    for (int i = 0; i < 48; i++) begin
+      logic [15:0] column;
+      column = (i < 32) ? crc_word(16'd0, 32'(1) << i) : crc_word(16'(1) << (i - 32), 32'd0);
+      for (int j = 0; j < 16; j++) begin
+        crc_taps[j][i] = column[j];
+      end
+    end
+  endfunction
+
+  localparam logic [15:0][47:0] CRC_TAPS = crc_taps();
+
   // ------------------------------------------------------------------
   // SLOT MAPS
   // ------------------------------------------------------------------
@@ -95,31 +117,16 @@ module framer #(
   logic [2:0]     count_slot;
   logic [4:0]     count_group;
   logic [6:0]     count_sum;
-  logic [NCH-1:0] count_mask;
+  logic [NCH-1:0] count_mask;          // map of the slot being counted, shifted down a group per cycle
   logic [3:0]     count_bits;
+  logic [2:0]     count_ones;
   logic [6:0]     count_next;
 
   assign link_mask = (LINK == 1) ? cfg_map : ~cfg_map;
 
-  always_comb begin
-    count_mask = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (count_slot == 3'(s)) begin
-        count_mask = slot_mask[s];
-      end
-    end
-  end
-
-  always_comb begin
-    count_bits = '0;
-    for (int g = 0; g < CHANNELS; g++) begin
-      if (count_group == 5'(g)) begin
-        count_bits = count_mask[4*g +: 4];
-      end
-    end
-  end
-
-  assign count_next = count_sum + 7'(count_bits[0]) + 7'(count_bits[1]) + 7'(count_bits[2]) + 7'(count_bits[3]);
+  assign count_bits = count_mask[3:0];
+  assign count_ones = 3'(count_bits[0]) + 3'(count_bits[1]) + 3'(count_bits[2]) + 3'(count_bits[3]);
+  assign count_next = count_sum + 7'(count_ones);
 
   // The table length of a slot is counted four channels per cycle after its close, long before the writer makes the slice ready
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,6 +140,7 @@ module framer #(
       count_slot <= '0;
       count_group <= '0;
       count_sum <= '0;
+      count_mask <= '0;
     end else begin
       if (close) begin
         for (int s = 0; s < SLOTS; s++) begin
@@ -145,8 +153,10 @@ module framer #(
         count_slot <= close_slot;
         count_group <= '0;
         count_sum <= '0;
+        count_mask <= link_mask;
       end else if (count_busy) begin
         count_sum <= count_next;
+        count_mask <= count_mask >> 4;
         count_group <= count_group + 5'd1;
         if (count_group == 5'(CHANNELS - 1)) begin
           count_busy <= 1'b0;
@@ -179,18 +189,9 @@ module framer #(
   logic [15:0]    start_slice;
   logic [6:0]     start_count;
 
-  always_comb begin
-    start_mask = '0;
-    start_slice = '0;
-    start_count = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (next_slot == 3'(s)) begin
-        start_mask = slot_mask[s];
-        start_slice = slot_slice[s];
-        start_count = slot_count[s];
-      end
-    end
-  end
+  assign start_mask = slot_mask[next_slot];
+  assign start_slice = slot_slice[next_slot];
+  assign start_count = slot_count[next_slot];
 
   // A frame waits until the previous header has left the tag stages, since the header is formed from the frame registers
   assign frame_start = !frame_active && (ready_count != 3'd0) && !header_moving && !(count_busy && (count_slot == next_slot));
@@ -229,6 +230,7 @@ module framer #(
   // ------------------------------------------------------------------
 
   logic [NCH-1:0] table_mask;
+  logic           table_empty;          // table_mask is zero
   logic [NCH-1:0] table_onehot;
   logic           table_pick_valid;
   logic [6:0]     table_pick_channel;
@@ -239,22 +241,25 @@ module framer #(
   logic           load_payload;
 
   assign table_onehot = lowest_bit(table_mask);
-  assign table_pick_load = (|table_mask) && (!table_pick_valid || load_table);
-  assign table_issued = !header_pending && !(|table_mask) && !table_pick_valid;
+  assign table_pick_load = !table_empty && (!table_pick_valid || load_table);
+  assign table_issued = !header_pending && table_empty && !table_pick_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_mask <= '0;
+      table_empty <= 1'b1;
       table_pick_valid <= 1'b0;
       table_pick_channel <= '0;
       header_pending <= 1'b0;
     end else begin
       if (frame_start) begin
         table_mask <= start_mask;
+        table_empty <= !(|start_mask);
         header_pending <= 1'b1;
       end else begin
         if (table_pick_load) begin
           table_mask <= table_mask & ~table_onehot;
+          table_empty <= !(|(table_mask & ~table_onehot));
         end
         if (load_header) begin
           header_pending <= 1'b0;
@@ -274,6 +279,7 @@ module framer #(
   // ------------------------------------------------------------------
 
   logic [NCH-1:0] address_mask;
+  logic           address_empty;        // address_mask is zero
   logic [NCH-1:0] address_onehot;
   logic           address_pick_valid;
   logic [6:0]     address_pick_channel;
@@ -290,12 +296,13 @@ module framer #(
 
   assign address_onehot = lowest_bit(address_mask);
   assign address_request_free = !adr_req || adr_grant;
-  assign address_pick_load = (|address_mask) && (!address_pick_valid || address_request_free);
-  assign address_busy = (|address_mask) || address_pick_valid || adr_req || (|address_tag_valid) || address_input_valid;
+  assign address_pick_load = !address_empty && (!address_pick_valid || address_request_free);
+  assign address_busy = !address_empty || address_pick_valid || adr_req || (|address_tag_valid) || address_input_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_mask <= '0;
+      address_empty <= 1'b1;
       address_pick_valid <= 1'b0;
       address_pick_channel <= '0;
       adr_req <= 1'b0;
@@ -309,8 +316,10 @@ module framer #(
     end else begin
       if (frame_start) begin
         address_mask <= start_mask;
+        address_empty <= !(|start_mask);
       end else if (address_pick_load) begin
         address_mask <= address_mask & ~address_onehot;
+        address_empty <= !(|(address_mask & ~address_onehot));
       end
       if (address_pick_load) begin
         address_pick_valid <= 1'b1;
@@ -357,8 +366,12 @@ module framer #(
   logic [6:0]      request_channel;
   logic            request_issue;
   logic            request_free;
-  logic            credit_ok;
+  logic            credit_ok;            // credit_used is within the limit
   logic [3:0]      credit_used;
+  logic [3:0]      credit_kept;
+  logic [3:0]      credit_next;
+  logic [2:0]      credit_fits;          // credit_kept plus 0, 1 or 2 is within the limit
+  logic            credit_next_ok;
   logic [1:0]      load_entries;
   logic [3:1]      stage_header;
   logic [3:1]      stage_table;
@@ -376,10 +389,17 @@ module framer #(
   // Burst engine outputs used by the request register
   logic            burst_active;
   logic            burst_ready;
+  logic            payload_ready;        // credit, frame, table and burst allow a payload load
   logic [8:0]      burst_block;
   logic [1:0]      burst_bank;
   logic [6:0]      burst_channel;
-  logic            burst_last;
+  logic [4:0]      burst_count;
+  logic [1:0]      burst_word;
+  logic            burst_need_next;
+  logic            next_valid;
+  logic            lookup_result;
+  logic            burst_last;           // burst_count is one
+  logic            burst_more;           // burst_left is above one
   logic            burst_release;
 
   assign rd_req = request_payload;
@@ -390,10 +410,9 @@ module framer #(
 
   assign request_issue = request_header || request_table || (request_payload && rd_grant);
   assign request_free = !(request_header || request_table || request_payload) || request_issue;
-  assign credit_ok = credit_used <= CREDIT_LIMIT;
   assign load_header = request_free && credit_ok && header_pending;
   assign load_table = request_free && credit_ok && !header_pending && table_pick_valid;
-  assign load_payload = request_free && credit_ok && frame_active && table_issued && burst_ready;
+  assign load_payload = request_free && payload_ready;
   assign load_entries = load_payload ? (burst_last ? 2'd2 : 2'd1) : ((load_header || load_table) ? 2'd1 : 2'd0);
   assign header_moving = request_header || (|stage_header);
   assign table_busy = request_table || (|stage_table) || input_table;
@@ -507,18 +526,52 @@ module framer #(
   logic [8:0]     writeback_block;
   logic [11:0]    writeback_left;
   logic [6:0]     writeback_channel;
+  logic           stored_writeback;     // writeback of the previous cycle, written now
+  logic [6:0]     stored_channel;
+  logic [8:0]     stored_block;
+  logic [11:0]    stored_left;
+  logic           stored_table;         // table length of the previous cycle, written now
+  logic [6:0]     stored_table_channel;
+  logic [11:0]    stored_table_words;
 
   assign table_length = input_data[12:0];
   assign table_words = table_length[12:1] + {11'd0, table_length[0]};
 
+  // Writebacks and table lengths reach the channel state one cycle late, from these registers, to keep
+  // the grant and the table data out of the write enables. A channel is fetched two cycles after its
+  // table word at the earliest, so only the held writeback needs a bypass in the fetch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_writeback <= 1'b0;
+      stored_channel <= '0;
+      stored_block <= '0;
+      stored_left <= '0;
+      stored_table <= 1'b0;
+      stored_table_channel <= '0;
+      stored_table_words <= '0;
+    end else begin
+      stored_writeback <= writeback;
+      if (writeback) begin
+        stored_channel <= writeback_channel;
+        stored_block <= writeback_block;
+        stored_left <= writeback_left;
+      end
+      stored_table <= input_table;
+      if (input_table) begin
+        stored_table_channel <= input_channel;
+        stored_table_words <= table_words;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NCH; c++) begin
-      if (writeback && (writeback_channel == 7'(c))) begin
-        state_block[c] <= writeback_block;
-        state_left[c] <= writeback_left;
+      if (stored_writeback && (stored_channel == 7'(c))) begin
+        state_block[c] <= stored_block;
+        state_left[c] <= stored_left;
       end else begin
-        if (input_table && (input_channel == 7'(c))) begin
-          state_left[c] <= table_words;
+        if (stored_table && (stored_table_channel == 7'(c))) begin
+          state_left[c] <= stored_table_words;
         end
         if (address_input_valid && (address_input_channel == 7'(c))) begin
           state_block[c] <= address_input_start[10:2];
@@ -535,11 +588,18 @@ module framer #(
   // ------------------------------------------------------------------
 
   logic [NCH-1:0] select_eligible;
-  logic [NCH-1:0] select_onehot;
+  logic [NCH-1:0] select_lowest;
   logic           select_load;
   logic           select_valid;
   logic [6:0]     select_channel;
-  logic           select_blocked;
+  logic [NCH-1:0] select_onehot;        // select_channel as one bit per channel
+  logic [6:0]     select_index;
+  logic           select_any;           // select_eligible is not zero
+  logic           prefetch_load_with;   // prefetch load of this cycle with a payload load
+  logic           writeback_select;     // a writeback of this cycle would go to the selected channel
+  logic           prefetch_load_without;
+  logic [NCH-1:0] table_set;
+  logic [NCH-1:0] known_next;
   logic           round_reload;
   logic           prefetch_load;
   logic           prefetch_take;
@@ -555,32 +615,118 @@ module framer #(
   logic [11:0]    read_left;
   logic [8:0]     fetch_block;
   logic [11:0]    fetch_left;
+  logic           fetch_long;
+  logic           fetch_linked;
+  logic           fetch_current;
+  logic           fetch_stored;
 
   // Addresses arrive in channel order, so the known channels are a prefix of the map
   assign select_eligible = round_mask & address_known;
-  assign select_onehot = lowest_bit(select_eligible);
-  assign select_load = (|select_eligible) && (!select_valid || prefetch_load);
+  assign select_lowest = lowest_bit(select_eligible);
+  assign select_index = bit_index(select_lowest);
   assign round_reload = !(|round_mask) && !select_valid && (|active_mask) && (!round_first || (table_issued && !table_busy));
 
-  // A channel is not fetched again while its previous burst can still write its state back
-  assign select_blocked = (prefetch_valid && (prefetch_channel == select_channel)) || (burst_active && (burst_channel == select_channel) && !writeback);
-  assign prefetch_load = select_valid && !select_blocked && (!prefetch_valid || prefetch_take);
+  // PREDICTED LOADS
+  // The request register frees only after the bank grant, late in the cycle. The payload load
+  // condition, the prefetch loads with and without a payload load and the eligible flag are therefore
+  // registered a cycle ahead, from the next state under both outcomes of the grant, and the grant
+  // picks one of the two results.
+  assign table_set = {NCH{input_table && (table_length != 13'd0)}} & (MASK_ONE << input_channel);
+  assign known_next = frame_start ? '0 : (address_known | ({NCH{address_input_valid}} & (MASK_ONE << address_input_channel)));
 
+  for (genvar free = 0; free < 2; free++) begin : outcome
+    logic           take;
+    logic           header;
+    logic           table_word;
+    logic           fetch;
+    logic           pick;
+    logic           start;
+    logic           step;
+    logic           select_valid_next;
+    logic [6:0]     select_channel_next;
+    logic           prefetch_valid_next;
+    logic [6:0]     prefetch_channel_next;
+    logic           burst_active_next;
+    logic [6:0]     burst_channel_next;
+    logic [1:0]     burst_word_next;
+    logic           burst_last_next;
+    logic           burst_more_next;
+    logic           next_valid_next;
+    logic           same_prefetch;
+    logic           same_burst;
+    logic           load_with;
+    logic           load_without;
+    logic           select_writeback;
+    logic [NCH-1:0] round_mask_next;
+    logic           any;
+    logic [3:0]     credit_sum;
+    logic           header_next;
+    logic           table_pick;
+    logic           table_empty_next;
+    logic           table_pick_next;
+    logic           ready;
+
+    assign take = free && payload_ready;
+    assign header = free && credit_ok && header_pending;
+    assign table_word = free && credit_ok && !header_pending && table_pick_valid;
+
+    // Selection and prefetch. A channel is not fetched again while its previous burst can still write its state back.
+    assign fetch = take ? prefetch_load_with : prefetch_load_without;
+    assign pick = select_any && (!select_valid || fetch);
+    assign start = prefetch_valid && (!burst_active || (take && burst_last));
+    assign step = take && !burst_last;
+    assign select_valid_next = pick || (select_valid && !fetch);
+    assign select_channel_next = pick ? select_index : select_channel;
+    assign prefetch_valid_next = fetch || (prefetch_valid && !start);
+    assign prefetch_channel_next = fetch ? select_channel : prefetch_channel;
+    assign burst_active_next = start || (burst_active && !(take && burst_last));
+    assign burst_channel_next = start ? prefetch_channel : burst_channel;
+    assign burst_word_next = start ? 2'd0 : (step ? burst_word + 2'd1 : burst_word);
+    assign burst_last_next = start ? (prefetch_left == 12'd1) : (step ? (burst_count == 5'd2) : burst_last);
+    assign burst_more_next = start ? (prefetch_left > 12'd1) : (step ? (writeback_left > 12'd1) : burst_more);
+    assign next_valid_next = !(take && burst_need_next) && (next_valid || lookup_result);
+    assign same_prefetch = prefetch_valid_next && (prefetch_channel_next == select_channel_next);
+    assign same_burst = burst_active_next && (burst_channel_next == select_channel_next);
+    assign load_with = select_valid_next && !same_prefetch && !(same_burst && !(burst_last_next && burst_more_next))
+                       && (!prefetch_valid_next || !burst_active_next || burst_last_next);
+    assign load_without = select_valid_next && !same_prefetch && !same_burst && (!prefetch_valid_next || !burst_active_next);
+    assign select_writeback = burst_last_next && burst_more_next && (burst_channel_next == select_channel_next);
+    assign round_mask_next = round_reload ? active_mask : ((round_mask | table_set) & ~({NCH{pick}} & select_lowest));
+    assign any = |(round_mask_next & known_next);
+
+    // Payload load condition
+    assign credit_sum = credit_kept + (take ? (burst_last ? 4'd2 : 4'd1) : 4'(header || table_word));
+    assign header_next = frame_start || (header_pending && !header);
+    assign table_pick = !table_empty && (!table_pick_valid || table_word);
+    assign table_empty_next = frame_start ? !(|start_mask) : (table_pick ? !(|(table_mask & ~table_onehot)) : table_empty);
+    assign table_pick_next = table_pick || (table_pick_valid && !table_word);
+    assign ready = (credit_sum <= CREDIT_LIMIT) && (frame_start || (frame_active && !frame_done))
+                   && !header_next && table_empty_next && !table_pick_next
+                   && burst_active_next && (!((burst_word_next == 2'd3) && burst_more_next) || next_valid_next || link_rd_en);
+  end
+
+  assign prefetch_load = request_free ? outcome[1].fetch : outcome[0].fetch;
+  assign select_load = request_free ? outcome[1].pick : outcome[0].pick;
+
+  // State read as an AND-OR over the one-hot selection
   always_comb begin
     read_block = '0;
     read_offset = '0;
     read_left = '0;
     for (int c = 0; c < NCH; c++) begin
-      if (select_channel == 7'(c)) begin
-        read_block = state_block[c];
-        read_offset = state_offset[c];
-        read_left = state_left[c];
-      end
+      read_block = read_block | ({9{select_onehot[c]}} & state_block[c]);
+      read_offset = read_offset | ({2{select_onehot[c]}} & state_offset[c]);
+      read_left = read_left | ({12{select_onehot[c]}} & state_left[c]);
     end
   end
 
-  assign fetch_block = (writeback && (writeback_channel == select_channel)) ? writeback_block : read_block;
-  assign fetch_left = (writeback && (writeback_channel == select_channel)) ? writeback_left : read_left;
+  // Writeback bypass, of this cycle and of the held one
+  assign fetch_current = load_payload && writeback_select;
+  assign fetch_stored = stored_writeback && (stored_channel == select_channel);
+  assign fetch_block = fetch_current ? writeback_block : (fetch_stored ? stored_block : read_block);
+  assign fetch_left = fetch_current ? writeback_left : (fetch_stored ? stored_left : read_left);
+  assign fetch_long = fetch_current ? (writeback_left > 12'd16) : (fetch_stored ? (stored_left > 12'd16) : (read_left > 12'd16));
+  assign fetch_linked = fetch_current ? (writeback_left > 12'd4) : (fetch_stored ? (stored_left > 12'd4) : (read_left > 12'd4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -590,6 +736,12 @@ module framer #(
       round_first <= 1'b0;
       select_valid <= 1'b0;
       select_channel <= '0;
+      select_onehot <= MASK_ONE;
+      select_any <= 1'b0;
+      prefetch_load_with <= 1'b0;
+      prefetch_load_without <= 1'b0;
+      writeback_select <= 1'b0;
+      payload_ready <= 1'b0;
       prefetch_valid <= 1'b0;
       prefetch_channel <= '0;
       prefetch_block <= '0;
@@ -614,21 +766,38 @@ module framer #(
       for (int c = 0; c < NCH; c++) begin
         if (round_reload) begin
           round_mask[c] <= active_mask[c];
-        end else if (select_load && select_onehot[c]) begin
+        end else if (select_load && select_lowest[c]) begin
           round_mask[c] <= 1'b0;
         end else if (input_table && (input_channel == 7'(c)) && (table_length != 13'd0)) begin
           round_mask[c] <= 1'b1;
         end
-        if (prefetch_load && (select_channel == 7'(c))) begin
-          active_mask[c] <= fetch_left > 12'd16;
+        if (prefetch_load && select_onehot[c]) begin
+          active_mask[c] <= fetch_long;
         end else if (input_table && (input_channel == 7'(c)) && (table_length != 13'd0)) begin
           active_mask[c] <= 1'b1;
         end
       end
 
+      select_any <= request_free ? outcome[1].any : outcome[0].any;
+      prefetch_load_with <= request_free ? outcome[1].load_with : outcome[0].load_with;
+      prefetch_load_without <= request_free ? outcome[1].load_without : outcome[0].load_without;
+      payload_ready <= request_free ? outcome[1].ready : outcome[0].ready;
+      writeback_select <= request_free ? outcome[1].select_writeback : outcome[0].select_writeback;
+
+      // Predictions against the registers they follow
+      assert (payload_ready == (credit_ok && frame_active && table_issued && burst_ready));
+      assert (select_any == (|select_eligible));
+      assert (writeback_select == (burst_last && burst_more && (burst_channel == select_channel)));
+      assert (prefetch_load_with == (select_valid && !(prefetch_valid && (prefetch_channel == select_channel))
+                                     && !(burst_active && (burst_channel == select_channel) && !(burst_last && burst_more))
+                                     && (!prefetch_valid || !burst_active || burst_last)));
+      assert (prefetch_load_without == (select_valid && !(prefetch_valid && (prefetch_channel == select_channel))
+                                        && !(burst_active && (burst_channel == select_channel)) && (!prefetch_valid || !burst_active)));
+
       if (select_load) begin
         select_valid <= 1'b1;
-        select_channel <= bit_index(select_onehot);
+        select_channel <= select_index;
+        select_onehot <= select_lowest;
       end else if (prefetch_load) begin
         select_valid <= 1'b0;
       end
@@ -640,8 +809,8 @@ module framer #(
         prefetch_block <= fetch_block;
         prefetch_offset <= read_offset;
         prefetch_left <= fetch_left;
-        prefetch_long <= fetch_left > 12'd16;
-        prefetch_linked <= fetch_left > 12'd4;
+        prefetch_long <= fetch_long;
+        prefetch_linked <= fetch_linked;
       end else if (prefetch_take) begin
         prefetch_valid <= 1'b0;
       end
@@ -653,29 +822,21 @@ module framer #(
   // ------------------------------------------------------------------
 
   logic [1:0]  burst_offset;
-  logic [1:0]  burst_word;
   logic [11:0] burst_left;
-  logic [4:0]  burst_count;
-  logic        burst_more;
-  logic        burst_need_next;
   logic        burst_take;
   logic [8:0]  next_block;
-  logic        next_valid;
   logic        next_available;
   logic [8:0]  next_value;
-  logic        lookup_result;
   logic        lookup_wait;
   logic        lookup_start;
   logic [8:0]  lookup_block;
   logic        phase_next_mine;
 
-  assign burst_more = burst_left > 12'd1;
   assign burst_need_next = (burst_word == 2'd3) && burst_more;
   assign next_available = next_valid || lookup_result;
   assign next_value = next_valid ? next_block : link_rd_next;
   assign burst_ready = burst_active && (!burst_need_next || next_available);
   assign burst_bank = burst_word + burst_offset;
-  assign burst_last = burst_count == 5'd1;
   assign burst_release = (burst_word == 2'd3) || (burst_left == 12'd1);
   assign burst_take = load_payload;
   assign prefetch_take = prefetch_valid && (!burst_active || (burst_take && burst_last));
@@ -698,6 +859,8 @@ module framer #(
       burst_word <= '0;
       burst_left <= '0;
       burst_count <= '0;
+      burst_last <= 1'b0;
+      burst_more <= 1'b0;
       next_block <= '0;
       next_valid <= 1'b0;
       lookup_result <= 1'b0;
@@ -713,12 +876,16 @@ module framer #(
         burst_word <= '0;
         burst_left <= prefetch_left;
         burst_count <= prefetch_long ? 5'd16 : prefetch_left[4:0];
+        burst_last <= prefetch_left == 12'd1;
+        burst_more <= prefetch_left > 12'd1;
       end else if (burst_take) begin
         if (burst_last) begin
           burst_active <= 1'b0;
         end else begin
-          burst_left <= burst_left - 12'd1;
+          burst_left <= writeback_left;
           burst_count <= burst_count - 5'd1;
+          burst_last <= burst_count == 5'd2;
+          burst_more <= writeback_left > 12'd1;
           burst_word <= burst_word + 2'd1;
           if (burst_word == 2'd3) begin
             burst_block <= next_value;
@@ -728,6 +895,8 @@ module framer #(
       if (burst_take && burst_last) begin
         assert (!burst_more || (burst_word == 2'd3));
       end
+      assert (burst_last == (burst_count == 5'd1));
+      assert (burst_more == (burst_left > 12'd1));
 
       // Next block of the chain
       if (burst_take && burst_need_next) begin
@@ -778,7 +947,12 @@ module framer #(
   logic [3:0]  fifo_stored;
   logic        output_load;
 
-  assign crc_value = crc_word(crc_state, input_data);
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      crc_value[j] = ^(CRC_TAPS[j] & {crc_state, input_data});
+    end
+  end
+
   assign trailer_word = {8'h5A, 1'b0, input_channel, crc_value};
   assign push_first = input_header || input_table || input_payload;
   assign push_second = input_payload && input_last;
@@ -787,6 +961,27 @@ module framer #(
   assign fifo_empty = fifo_count == 4'd0;
   assign fifo_stored = fifo_empty ? 4'(push_second) : 4'(push_first) + 4'(push_second);
   assign output_load = !fifo_empty || push_first;
+  assign credit_kept = credit_used - 4'(output_load);
+
+  // The load comes late in the cycle, so it only picks one of three sums and limit checks
+  assign credit_fits = {(credit_kept + 4'd2) <= CREDIT_LIMIT, (credit_kept + 4'd1) <= CREDIT_LIMIT, credit_kept <= CREDIT_LIMIT};
+
+  always_comb begin
+    case (load_entries)
+      2'd1: begin
+        credit_next = credit_kept + 4'd1;
+        credit_next_ok = credit_fits[1];
+      end
+      2'd2: begin
+        credit_next = credit_kept + 4'd2;
+        credit_next_ok = credit_fits[2];
+      end
+      default: begin
+        credit_next = credit_kept;
+        credit_next_ok = credit_fits[0];
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -818,13 +1013,15 @@ module framer #(
       fifo_write <= '0;
       fifo_count <= '0;
       credit_used <= '0;
+      credit_ok <= 1'b1;
       link_valid <= 1'b0;
       link_start <= 1'b0;
       link_data <= '0;
     end else begin
       fifo_write <= fifo_write + fifo_stored[2:0];
       fifo_count <= fifo_count + fifo_stored - 4'(!fifo_empty);
-      credit_used <= credit_used + 4'(load_entries) - 4'(output_load);
+      credit_used <= credit_next;
+      credit_ok <= credit_next_ok;
       assert (fifo_count <= 4'(FIFO_DEPTH));
       link_valid <= output_load;
       if (!fifo_empty) begin

@@ -138,9 +138,9 @@ module lmux #(
 
   // CLOSE AND CONFIGURATION
   logic                   close_accept;
-  logic                   close;
-  logic [15:0]            close_slice;
-  logic [2:0]             close_slot;
+  logic                   close_stage;
+  logic [15:0]            close_stage_slice;
+  logic [2:0]             close_stage_slot;
   logic [NCH-1:0]         cfg_map;
   logic [4*NCH-1:0]       cfg_quota;
   logic [8:0]             cfg_watermark;
@@ -150,17 +150,17 @@ module lmux #(
   logic [15:0]            markers_ignored;
 
   slice_timer #(.CHANNELS(CHANNELS)) u_slice_timer (
-    .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .slice_marker     (slice_marker),
-    .cfg_slice_length (cfg_slice_length),
-    .writer_idle      (writer_idle),
-    .slice_sent       (slice_sent),
-    .close_accept     (close_accept),
-    .close            (close),
-    .close_slice      (close_slice),
-    .close_slot       (close_slot),
-    .markers_ignored  (markers_ignored)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .slice_marker      (slice_marker),
+    .cfg_slice_length  (cfg_slice_length),
+    .writer_idle       (writer_idle),
+    .slice_sent        (slice_sent),
+    .close_accept      (close_accept),
+    .close_stage       (close_stage),
+    .close_stage_slice (close_stage_slice),
+    .close_stage_slot  (close_stage_slot),
+    .markers_ignored   (markers_ignored)
   );
 
   // SEGMENTERS
@@ -182,7 +182,7 @@ module lmux #(
   logic [3:0][8:0]  wq_row;
   logic [3:0][31:0] wq_data;
   logic [3:0][4:0]  wq_free;
-  logic [6:0]       shadow_index;
+  logic [3:0][6:0]  shadow_index;
   logic [3:0][24:0] shadow_data;
   logic [3:0]       shadow_busy;
   logic [6:0]       cnt_index;
@@ -195,7 +195,7 @@ module lmux #(
     .word_valid      (word_valid[0]),
     .word_data       (word_data[0]),
     .word_frame      (word_frame[0]),
-    .close           (close),
+    .close_stage     (close_stage),
     .cfg_quota       (cfg_quota),
     .cfg_watermark   (cfg_watermark),
     .alloc_req       (alloc_req[0]),
@@ -215,7 +215,7 @@ module lmux #(
     .wq_row          (wq_row[0]),
     .wq_data         (wq_data[0]),
     .wq_free         (wq_free[0]),
-    .shadow_index    (shadow_index),
+    .shadow_index    (shadow_index[0]),
     .shadow_data     (shadow_data[0]),
     .shadow_busy     (shadow_busy[0]),
     .cnt_index       (cnt_index),
@@ -229,7 +229,7 @@ module lmux #(
     .word_valid      (word_valid[1]),
     .word_data       (word_data[1]),
     .word_frame      (word_frame[1]),
-    .close           (close),
+    .close_stage     (close_stage),
     .cfg_quota       (cfg_quota),
     .cfg_watermark   (cfg_watermark),
     .alloc_req       (alloc_req[1]),
@@ -249,7 +249,7 @@ module lmux #(
     .wq_row          (wq_row[1]),
     .wq_data         (wq_data[1]),
     .wq_free         (wq_free[1]),
-    .shadow_index    (shadow_index),
+    .shadow_index    (shadow_index[1]),
     .shadow_data     (shadow_data[1]),
     .shadow_busy     (shadow_busy[1]),
     .cnt_index       (cnt_index),
@@ -263,7 +263,7 @@ module lmux #(
     .word_valid      (word_valid[2]),
     .word_data       (word_data[2]),
     .word_frame      (word_frame[2]),
-    .close           (close),
+    .close_stage     (close_stage),
     .cfg_quota       (cfg_quota),
     .cfg_watermark   (cfg_watermark),
     .alloc_req       (alloc_req[2]),
@@ -283,7 +283,7 @@ module lmux #(
     .wq_row          (wq_row[2]),
     .wq_data         (wq_data[2]),
     .wq_free         (wq_free[2]),
-    .shadow_index    (shadow_index),
+    .shadow_index    (shadow_index[2]),
     .shadow_data     (shadow_data[2]),
     .shadow_busy     (shadow_busy[2]),
     .cnt_index       (cnt_index),
@@ -297,7 +297,7 @@ module lmux #(
     .word_valid      (word_valid[3]),
     .word_data       (word_data[3]),
     .word_frame      (word_frame[3]),
-    .close           (close),
+    .close_stage     (close_stage),
     .cfg_quota       (cfg_quota),
     .cfg_watermark   (cfg_watermark),
     .alloc_req       (alloc_req[3]),
@@ -317,7 +317,7 @@ module lmux #(
     .wq_row          (wq_row[3]),
     .wq_data         (wq_data[3]),
     .wq_free         (wq_free[3]),
-    .shadow_index    (shadow_index),
+    .shadow_index    (shadow_index[3]),
     .shadow_data     (shadow_data[3]),
     .shadow_busy     (shadow_busy[3]),
     .cnt_index       (cnt_index),
@@ -369,6 +369,20 @@ module lmux #(
   logic [1:0][31:0] desc_wr_data;
   logic             slice_ready;
   logic [2:0]       slice_ready_slot;
+  logic             xbar_close;
+  logic [15:0]      xbar_close_slice;
+  logic [2:0]       xbar_close_slot;
+
+  close_register u_write_xbar_close (
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .close_stage       (close_stage),
+    .close_stage_slice (close_stage_slice),
+    .close_stage_slot  (close_stage_slot),
+    .close             (xbar_close),
+    .close_slice       (xbar_close_slice),
+    .close_slot        (xbar_close_slot)
+  );
 
   write_xbar #(.CHANNELS(CHANNELS)) u_write_xbar (
     .clk              (core_clk),
@@ -383,9 +397,9 @@ module lmux #(
     .bank_wr_en       (bank_wr_en),
     .bank_wr_row      (bank_wr_row),
     .bank_wr_data     (bank_wr_data),
-    .close            (close),
-    .close_slice      (close_slice),
-    .close_slot       (close_slot),
+    .close            (xbar_close),
+    .close_slice      (xbar_close_slice),
+    .close_slot       (xbar_close_slot),
     .cfg_map          (cfg_map),
     .shadow_index     (shadow_index),
     .shadow_data      (shadow_data),
@@ -513,13 +527,27 @@ module lmux #(
   logic [1:0][31:0] link_data;
   logic [1:0]       link_valid;
   logic [1:0]       link_start;
+  logic [1:0]       framer_close;
+  logic [1:0][15:0] framer_close_slice;
+  logic [1:0][2:0]  framer_close_slot;
+
+  close_register u_framer0_close (
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .close_stage       (close_stage),
+    .close_stage_slice (close_stage_slice),
+    .close_stage_slot  (close_stage_slot),
+    .close             (framer_close[0]),
+    .close_slice       (framer_close_slice[0]),
+    .close_slot        (framer_close_slot[0])
+  );
 
   framer #(.CHANNELS(CHANNELS), .LINK(0)) u_framer0 (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .close            (close),
-    .close_slice      (close_slice),
-    .close_slot       (close_slot),
+    .close            (framer_close[0]),
+    .close_slice      (framer_close_slice[0]),
+    .close_slot       (framer_close_slot[0]),
     .cfg_map          (cfg_map),
     .slice_ready      (slice_ready),
     .slice_ready_slot (slice_ready_slot),
@@ -551,12 +579,23 @@ module lmux #(
     .link_start       (link_start[0])
   );
 
+  close_register u_framer1_close (
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .close_stage       (close_stage),
+    .close_stage_slice (close_stage_slice),
+    .close_stage_slot  (close_stage_slot),
+    .close             (framer_close[1]),
+    .close_slice       (framer_close_slice[1]),
+    .close_slot        (framer_close_slot[1])
+  );
+
   framer #(.CHANNELS(CHANNELS), .LINK(1)) u_framer1 (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .close            (close),
-    .close_slice      (close_slice),
-    .close_slot       (close_slot),
+    .close            (framer_close[1]),
+    .close_slice      (framer_close_slice[1]),
+    .close_slot       (framer_close_slot[1]),
     .cfg_map          (cfg_map),
     .slice_ready      (slice_ready),
     .slice_ready_slot (slice_ready_slot),

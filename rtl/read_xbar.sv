@@ -38,24 +38,25 @@ module read_xbar (
   // ------------------------------------------------------------------
 
   logic       parity;
+  logic       prefer;  // framer 1 wins a conflict in this cycle
   logic [1:0] lost;
+  logic       conflict;
   logic [3:0] pick0;
   logic [3:0] pick1;
-  logic       want0;
-  logic       want1;
 
-  // A framer that lost last cycle wins, otherwise the parity of the cycle count picks the framer
+  // A framer that lost last cycle wins, otherwise the parity of the cycle count picks the framer.
+  // The winner of a conflict is registered as prefer, so that the grant waits only for the requests.
+  assign conflict = rd_req[0] && rd_req[1] && (rd_bank[0] == rd_bank[1]);
+  assign rd_grant[0] = rd_req[0] && !(conflict && prefer);
+  assign rd_grant[1] = rd_req[1] && !(conflict && !prefer);
+  assign lost = rd_req & ~rd_grant;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      want0 = rd_req[0] && (rd_bank[0] == 2'(b));
-      want1 = rd_req[1] && (rd_bank[1] == 2'(b));
-      pick1[b] = want1 && (!want0 || lost[1] || (!lost[0] && parity));
-      pick0[b] = want0 && !pick1[b];
+      pick0[b] = rd_grant[0] && (rd_bank[0] == 2'(b));
+      pick1[b] = rd_grant[1] && (rd_bank[1] == 2'(b));
     end
   end
-
-  assign rd_grant[0] = |pick0;
-  assign rd_grant[1] = |pick1;
 
   // ------------------------------------------------------------------
   // DATA BANK PIPELINE
@@ -71,7 +72,7 @@ module read_xbar (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity <= 1'b0;
-      lost <= '0;
+      prefer <= 1'b0;
       bank_rd_en <= '0;
       bank_rd_addr <= '0;
       bank_owner <= '0;
@@ -81,7 +82,7 @@ module read_xbar (
       data_owner <= '0;
     end else begin
       parity <= !parity;
-      lost <= rd_req & ~rd_grant;
+      prefer <= lost[1] || (!lost[0] && !parity);
       assert (!(lost[0] && lost[1]));
       for (int b = 0; b < 4; b++) begin
         bank_rd_en[b] <= pick0[b] || pick1[b];

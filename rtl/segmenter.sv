@@ -12,7 +12,7 @@ module segmenter #(
   input  logic                    word_frame,
 
   // SLICE CLOSE AND CONFIGURATION
-  input  logic                    close,
+  input  logic                    close_stage,  // the close a cycle early, from the slice timer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16*CHANNELS-1:0]  cfg_quota,    // every channel, this lane's part is used
   /* verilator lint_on UNUSEDSIGNAL */
@@ -73,8 +73,20 @@ module segmenter #(
     end
   end
 
+  // CLOSE
+  // The last close stage is kept here, next to the state it clears.
+  logic close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close <= 1'b0;
+    end else begin
+      close <= close_stage;
+    end
+  end
+
   // FAIR SHARE TABLE
-  // One share per quota value, so that the decode stage only selects and compares.
+  // One share per quota value, so that the decode stage only selects.
   logic [9:0] free_blocks;
   logic       above_watermark;
   logic [9:0] fair_share [16];
@@ -102,12 +114,13 @@ module segmenter #(
   end
 
   // DECODE STAGE
-  local_t                current_channel;
-  local_t                decode_channel;
-  logic [CHANNELS-1:0]   decode_select;
-  logic [3:0]            decode_quota;
-  logic [9:0]            decode_occupancy;
-  logic [9:0]            decode_share;
+  // The channel's occupancy and share are taken here, and compared in the decision stage, so
+  // that the compare does not follow the lane word's wire in the same cycle.
+  local_t              current_channel;
+  local_t              decode_channel;
+  logic [CHANNELS-1:0] decode_select;
+  logic [3:0]          decode_quota;
+  logic [9:0]          decode_occupancy;
 
   assign decode_channel = word_frame ? word_data[15:11] : current_channel;
 
@@ -121,59 +134,50 @@ module segmenter #(
     end
   end
 
-  assign decode_share = fair_share[decode_quota];
-
-  logic                  stage_valid;
-  logic [15:0]           stage_half;
-  local_t                stage_channel;
-  logic                  stage_over;        // occupancy at or above the fair share
-  logic                  stage_over_next;   // the same after one more block
-  logic                  stage_forward;     // the word ahead took a block of this channel
-  logic                  take;
+  logic [CHANNELS-1:0] stage_select;      // channel of the staged word, none when no word
+  logic [15:0]         stage_half;
+  logic [9:0]          stage_occupancy;
+  logic [9:0]          stage_share;
+  logic                stage_forward;     // the word ahead took a block of this channel
+  logic [CHANNELS-1:0] channel_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_channel <= '0;
-      stage_valid <= 1'b0;
+      stage_select <= '0;
       stage_forward <= 1'b0;
     end else begin
       if (word_valid && word_frame) begin
         current_channel <= word_data[15:11];
       end
-      stage_valid <= word_valid;
-      stage_forward <= take && stage_channel == decode_channel;
+      stage_select <= word_valid ? decode_select : '0;
+      stage_forward <= |(channel_take & decode_select);
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
       stage_half <= word_data;
-      stage_channel <= decode_channel;
-      stage_over <= decode_occupancy >= decode_share;
-      stage_over_next <= {1'b0, decode_occupancy} + 11'd1 >= {1'b0, decode_share};
+      stage_occupancy <= decode_occupancy;
+      stage_share <= fair_share[decode_quota];
     end
   end
 
   // CHANNEL STATE LOOKUP
-  logic [CHANNELS-1:0] stage_select;
-  logic [12:0]         lookup_length;
-  logic                lookup_truncated;
-  logic [8:0]          lookup_first;
-  logic [8:0]          lookup_chain;
-  logic [15:0]         lookup_pending;
-  logic [15:0]         lookup_loss;
+  logic [12:0] lookup_length;
+  logic [8:0]  lookup_first;
+  logic [8:0]  lookup_chain;
+  logic [15:0] lookup_pending;
+  logic [15:0] lookup_loss;
 
   always_comb begin
     lookup_length = '0;
-    lookup_truncated = 1'b0;
     lookup_first = '0;
     lookup_chain = '0;
     lookup_pending = '0;
     lookup_loss = '0;
     for (int i = 0; i < CHANNELS; i++) begin
-      stage_select[i] = stage_valid && stage_channel == local_t'(i);
       lookup_length = lookup_length | ({13{stage_select[i]}} & length[i]);
-      lookup_truncated = lookup_truncated | (stage_select[i] & truncated[i]);
       lookup_first = lookup_first | ({9{stage_select[i]}} & first_block[i]);
       lookup_chain = lookup_chain | ({9{stage_select[i]}} & chain_block[i]);
       lookup_pending = lookup_pending | ({16{stage_select[i]}} & pending[i]);
@@ -182,27 +186,41 @@ module segmenter #(
   end
 
   // BLOCK DECISION
-  // A word taken in the cycle of the close already belongs to the new slice.
-  logic [12:0] word_length;
-  logic        word_truncated;
-  logic        need_block;
-  logic        over_share;
-  logic        hand_empty;
-  logic        cut;
-  logic        drop;
-  logic        keep;
-  logic        live_push;
-  logic [15:0] loss_next;
+  // A word taken in the cycle of the close already belongs to the new slice. Each channel decides
+  // from its own registers, so that no lookup sits in front of the enables of its state.
+  logic [12:0]         word_length;
+  logic                hand_empty;
+  logic                over_share;         // occupancy at or above the fair share
+  logic                refused;            // a new block would be refused
+  logic [CHANNELS-1:0] channel_empty;      // the word is the first half word of the microslice
+  logic [CHANNELS-1:0] channel_odd;        // the word completes a bank word
+  logic [CHANNELS-1:0] channel_need;       // the word needs a new block
+  logic [CHANNELS-1:0] channel_truncated;
+  logic [CHANNELS-1:0] channel_cut;
+  logic [CHANNELS-1:0] channel_drop;
+  logic [CHANNELS-1:0] channel_keep;
+  logic                take;
+  logic                live_push;
+  logic [15:0]         loss_next;
 
+  always_comb begin
+    for (int i = 0; i < CHANNELS; i++) begin
+      channel_empty[i] = close || length[i] == '0;
+      channel_odd[i] = !close && length[i][0];
+      channel_need[i] = close || length[i][2:0] == 3'd0;
+      channel_truncated[i] = !close && truncated[i];
+      channel_cut[i] = stage_select[i] && !channel_truncated[i] && channel_need[i] && refused;
+      channel_take[i] = stage_select[i] && !channel_truncated[i] && channel_need[i] && !refused;
+      channel_drop[i] = stage_select[i] && (channel_truncated[i] || channel_cut[i]);
+      channel_keep[i] = stage_select[i] && !channel_drop[i];
+    end
+  end
+
+  assign over_share = {1'b0, stage_occupancy} + 11'(stage_forward) >= {1'b0, stage_share};
+  assign refused = hand_empty || (above_watermark && over_share);
   assign word_length = close ? '0 : lookup_length;
-  assign word_truncated = close ? 1'b0 : lookup_truncated;
-  assign need_block = word_length[2:0] == 3'd0;
-  assign over_share = stage_forward ? stage_over_next : stage_over;
-  assign cut = stage_valid && !word_truncated && need_block && (hand_empty || (above_watermark && over_share));
-  assign take = stage_valid && !word_truncated && need_block && !cut;
-  assign drop = stage_valid && (word_truncated || cut);
-  assign keep = stage_valid && !drop;
-  assign live_push = keep && word_length[0];
+  assign take = |channel_take;
+  assign live_push = |(channel_keep & channel_odd);
   assign loss_next = (lookup_loss == 16'hffff) ? lookup_loss : lookup_loss + 16'd1;
 
   // BLOCKS IN HAND
@@ -239,12 +257,16 @@ module segmenter #(
 
   // CHANNEL STATE UPDATE
   logic [1:0][CHANNELS-1:0] decrement;
+  logic [9:0]               occupancy_freed [CHANNELS];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < CHANNELS; i++) begin
         decrement[k][i] = occ_dec_valid[k] && occ_dec_channel[k] == 7'(FIRST_CHANNEL + i);
       end
+    end
+    for (int i = 0; i < CHANNELS; i++) begin
+      occupancy_freed[i] = occupancy[i] - 10'(decrement[0][i]) - 10'(decrement[1][i]);
     end
   end
 
@@ -262,29 +284,29 @@ module segmenter #(
           length[i] <= '0;
           truncated[i] <= 1'b0;
         end
-        if (stage_select[i] && keep) begin
+        if (channel_keep[i]) begin
           length[i] <= word_length + 13'd1;
         end
-        if (stage_select[i] && cut) begin
+        if (channel_cut[i]) begin
           truncated[i] <= 1'b1;
         end
-        if (stage_select[i] && drop) begin
+        if (channel_drop[i]) begin
           loss[i] <= loss_next;
         end
-        occupancy[i] <= occupancy[i] + 10'(stage_select[i] && take) - 10'(decrement[0][i]) - 10'(decrement[1][i]);
+        occupancy[i] <= channel_take[i] ? occupancy_freed[i] + 10'd1 : occupancy_freed[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CHANNELS; i++) begin
-      if (stage_select[i] && keep && !word_length[0]) begin
+      if (channel_keep[i] && !channel_odd[i]) begin
         pending[i] <= stage_half;
       end
-      if (stage_select[i] && take) begin
+      if (channel_take[i]) begin
         chain_block[i] <= hand_block[0];
       end
-      if (stage_select[i] && take && word_length == '0) begin
+      if (channel_take[i] && channel_empty[i]) begin
         first_block[i] <= hand_block[0];
       end
     end
@@ -296,7 +318,7 @@ module segmenter #(
       link_wr_valid <= 1'b0;
       link_mark <= 1'b0;
     end else begin
-      link_wr_valid <= take && word_length != '0;
+      link_wr_valid <= |(channel_take & ~channel_empty);
       link_mark <= close;
     end
   end

@@ -15,9 +15,9 @@ module slice_timer #(
 
   // CLOSE
   output logic        close_accept,
-  output logic        close,
-  output logic [15:0] close_slice,
-  output logic [2:0]  close_slot,
+  output logic        close_stage,        // a cycle ahead of the close at the units
+  output logic [15:0] close_stage_slice,
+  output logic [2:0]  close_stage_slot,
 
   // COUNTER
   output logic [15:0] markers_ignored
@@ -164,32 +164,26 @@ module slice_timer #(
   // CLOSE DISTRIBUTION
   // ------------------------------------------------------------------
 
-  logic        close_stage;
-  logic [15:0] close_stage_slice;
-  logic [2:0]  close_stage_slot;
+  // The second stage is a close_register at each unit that takes the close, so that the wire
+  // from here has a cycle of its own.
+  logic close_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_stage <= 1'b0;
       close_stage_slice <= '0;
       close_stage_slot <= '0;
-      close <= 1'b0;
-      close_slice <= '0;
-      close_slot <= '0;
+      close_seen <= 1'b0;
     end else begin
       close_stage <= accept;
       if (accept) begin
         close_stage_slice <= current_slice;
         close_stage_slot <= current_slot;
       end
-      close <= close_stage;
-      if (close_stage) begin
-        close_slice <= close_stage_slice;
-        close_slot <= close_stage_slot;
-      end
+      close_seen <= close_stage;
 
       // The writer can only turn busy after it sees the close
-      if (close) begin
+      if (close_seen) begin
         assert (writer_idle);
       end
     end

@@ -26,7 +26,7 @@ module write_xbar #(
   input  logic [4*CHANNELS-1:0]  cfg_map,
 
   // SHADOW SETS
-  output logic [6:0]             shadow_index,
+  output logic [3:0][6:0]        shadow_index,
   input  logic [3:0][24:0]       shadow_data,
   input  logic [3:0]             shadow_busy,
 
@@ -54,6 +54,54 @@ module write_xbar #(
     logic [31:0] data;
   } entry_t;
 
+  function automatic logic [3:0] store_step(logic [3:0] pointer);
+    return (pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
+  endfunction
+
+  // Round-robin over the lanes, starting after the lane granted last. A lane wins when no lane
+  // nearer after the last one requests, which keeps the grant a few gates deep.
+  function automatic logic [LANES-1:0] round_robin(logic [LANES-1:0] request, logic [1:0] last);
+    logic [LANES-1:0] grant;
+    logic             ahead;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahead = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        ahead = ahead | (request[other] && 2'(other) - last - 2'd1 < 2'(lane) - last - 2'd1);
+      end
+      grant[lane] = request[lane] && !ahead;
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] granted_lane(logic [LANES-1:0] grant);
+    logic [1:0] lane_number;
+    lane_number = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_number = lane_number | ({2{grant[lane]}} & 2'(lane));
+    end
+    return lane_number;
+  endfunction
+
+  // PUSH REGISTERS
+  // Every push is registered at its queue, so that the segmenter's decode and the wire to the
+  // queue have a cycle of their own.
+  logic [LANES-1:0]   push_valid;
+  entry_t [LANES-1:0] push_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_valid <= '0;
+    end else begin
+      push_valid <= wq_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_entry[lane] <= '{token: wq_token[lane], bank: wq_bank[lane], row: wq_row[lane], data: wq_data[lane]};
+    end
+  end
+
   // WRITE QUEUES
   // The head of each queue is a register of its own, so the grant path starts at a flop.
   entry_t           queue_store [LANES][STORE_DEPTH];
@@ -61,26 +109,30 @@ module write_xbar #(
   logic [LANES-1:0][3:0] store_read;
   logic [LANES-1:0][3:0] store_count;
   logic [LANES-1:0][4:0] queue_count;
+  logic [LANES-1:0][4:0] count_next;
   entry_t [LANES-1:0]    head;
   logic [LANES-1:0]      head_valid;
-  entry_t [LANES-1:0]    push_entry;
+  entry_t [LANES-1:0]    head_next;
+  logic [LANES-1:0]      valid_next;
   logic [LANES-1:0]      accept;
   logic [LANES-1:0]      pop;
   logic [LANES-1:0]      refill;
+  logic [LANES-1:0]      load;
   logic [LANES-1:0]      from_store;
   logic [LANES-1:0]      to_store;
-
-  function automatic logic [3:0] store_step(logic [3:0] pointer);
-    return (pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
-  endfunction
+  logic [LANES-1:0]      token_load;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      push_entry[lane] = '{token: wq_token[lane], bank: wq_bank[lane], row: wq_row[lane], data: wq_data[lane]};
-      accept[lane] = wq_push[lane] && queue_count[lane] != 5'(WQ_DEPTH);
+      accept[lane] = push_valid[lane] && queue_count[lane] != 5'(WQ_DEPTH);
       refill[lane] = !head_valid[lane] || pop[lane];
       from_store[lane] = refill[lane] && store_count[lane] != 4'd0;
       to_store[lane] = accept[lane] && !(refill[lane] && store_count[lane] == 4'd0);
+      load[lane] = from_store[lane] || (refill[lane] && accept[lane]);
+      head_next[lane] = !load[lane] ? head[lane] : from_store[lane] ? queue_store[lane][store_read[lane]] : push_entry[lane];
+      valid_next[lane] = refill[lane] ? load[lane] : head_valid[lane];
+      token_load[lane] = load[lane] && head_next[lane].token;
+      count_next[lane] = queue_count[lane] + 5'(accept[lane]) - 5'(pop[lane]);
     end
   end
 
@@ -89,14 +141,12 @@ module write_xbar #(
       if (to_store[lane]) begin
         queue_store[lane][store_write[lane]] <= push_entry[lane];
       end
-      if (from_store[lane]) begin
-        head[lane] <= queue_store[lane][store_read[lane]];
-      end else if (refill[lane] && accept[lane]) begin
-        head[lane] <= push_entry[lane];
-      end
+      head[lane] <= head_next[lane];
     end
   end
 
+  // The word in the push register is counted as taken, so that a padded word still leaves room
+  // for a live word of the next cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= '0;
@@ -104,7 +154,7 @@ module write_xbar #(
       store_count <= '0;
       queue_count <= '0;
       head_valid <= '0;
-      wq_free <= {LANES{5'(WQ_DEPTH)}};
+      wq_free <= {LANES{5'(WQ_DEPTH - 1)}};
       wq_overflow <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -115,70 +165,141 @@ module write_xbar #(
           store_read[lane] <= store_step(store_read[lane]);
         end
         store_count[lane] <= store_count[lane] + 4'(to_store[lane]) - 4'(from_store[lane]);
-        if (refill[lane]) begin
-          head_valid[lane] <= from_store[lane] || accept[lane];
-        end
-        queue_count[lane] <= queue_count[lane] + 5'(accept[lane]) - 5'(pop[lane]);
-        wq_free[lane] <= 5'(WQ_DEPTH) - (queue_count[lane] + 5'(accept[lane]) - 5'(pop[lane]));
-        if (wq_push[lane] && !accept[lane]) begin
+        head_valid[lane] <= valid_next[lane];
+        queue_count[lane] <= count_next[lane];
+        wq_free[lane] <= (count_next[lane] == 5'(WQ_DEPTH)) ? 5'd0 : 5'(WQ_DEPTH - 1) - count_next[lane];
+        if (push_valid[lane] && !accept[lane]) begin
           wq_overflow <= 1'b1;
         end
       end
     end
   end
 
-  // BANK GRANT
-  // Round-robin per bank over the heads that target it, starting after the last lane granted.
-  // This is the one long path of the block, from every head to every bank and back to the pop.
-  logic [BANKS-1:0][LANES-1:0] bank_request;
-  logic [BANKS-1:0][LANES-1:0] bank_grant;
-  logic [BANKS-1:0][1:0]       grant_lane;
-  logic [BANKS-1:0]            grant_found;
-  logic [BANKS-1:0][1:0]       last_granted;
+  // REQUEST COPIES
+  // Each lane's queue and each bank hold their own copy of the bank requests of all four heads
+  // and of the round-robin pointers, and compute the same grants from them. A cycle thus carries
+  // one wire along the strip, from a queue's next request to the copies. The copies are marked
+  // keep because synthesis would merge equal registers into one, far from most of its loads.
+  typedef logic [BANKS-1:0][LANES-1:0] request_t;
+
+  request_t                    request_next;
+  request_t                    lane_request [LANES];
+  logic [BANKS-1:0][1:0]       lane_last    [LANES];
+  request_t                    lane_grant   [LANES];
+  logic [LANES-1:0]            bank_request [BANKS];
+  logic [1:0]                  bank_last    [BANKS];
+  logic [LANES-1:0]            bank_grant   [BANKS];
+
+  // The request of the entry that a refill would load is formed before the pop is known, so the
+  // pop only selects it.
+  entry_t [LANES-1:0] refill_entry;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank_request[b][lane] = head_valid[lane] && !head[lane].token && head[lane].bank == 2'(b);
+    for (int lane = 0; lane < LANES; lane++) begin
+      refill_entry[lane] = (store_count[lane] != 4'd0) ? queue_store[lane][store_read[lane]] : push_entry[lane];
+      for (int b = 0; b < BANKS; b++) begin
+        request_next[b][lane] = refill[lane]
+          ? (store_count[lane] != 4'd0 || accept[lane]) && !refill_entry[lane].token && refill_entry[lane].bank == 2'(b)
+          : head_valid[lane] && !head[lane].token && head[lane].bank == 2'(b);
       end
-      bank_grant[b] = '0;
-      grant_lane[b] = '0;
-      grant_found[b] = 1'b0;
-      for (int k = 1; k <= LANES; k++) begin
-        if (!grant_found[b] && bank_request[b][2'(last_granted[b] + 2'(k))]) begin
-          bank_grant[b][2'(last_granted[b] + 2'(k))] = 1'b1;
-          grant_lane[b] = 2'(last_granted[b] + 2'(k));
-          grant_found[b] = 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_request[lane] <= '0;
+        lane_last[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_request[lane] <= request_next;
+        for (int b = 0; b < BANKS; b++) begin
+          if (lane_grant[lane][b] != '0) begin
+            lane_last[lane][b] <= granted_lane(lane_grant[lane][b]);
+          end
         end
       end
     end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_request[b] <= '0;
+        bank_last[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_request[b] <= request_next[b];
+        if (bank_grant[b] != '0) begin
+          bank_last[b] <= granted_lane(bank_grant[b]);
+        end
+      end
+    end
+  end
+
+  // BANK GRANT
+  // Each bank grants one of the heads that target it, and the granted queue pops in the same cycle.
+  entry_t [BANKS-1:0] bank_entry;
+
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lane_grant[lane][b] = round_robin(lane_request[lane][b], lane_last[lane][b]);
+      end
       pop[lane] = head_valid[lane] && head[lane].token;
       for (int b = 0; b < BANKS; b++) begin
-        pop[lane] = pop[lane] || bank_grant[b][lane];
+        pop[lane] = pop[lane] || lane_grant[lane][b][lane];
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_grant[b] = round_robin(bank_request[b], bank_last[b]);
+      bank_entry[b] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_entry[b] = bank_entry[b] | ({$bits(entry_t){bank_grant[b][lane]}} & head[lane]);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_granted <= '0;
       bank_wr_en <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (grant_found[b]) begin
-          last_granted[b] <= grant_lane[b];
-        end
+        bank_wr_en[b] <= bank_grant[b] != '0;
       end
-      bank_wr_en <= grant_found;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (grant_found[b]) begin
-        bank_wr_row[b] <= head[grant_lane[b]].row;
-        bank_wr_data[b] <= head[grant_lane[b]].data;
+      if (bank_grant[b] != '0) begin
+        bank_wr_row[b] <= bank_entry[b].row;
+        bank_wr_data[b] <= bank_entry[b].data;
+      end
+    end
+  end
+
+  // SHADOW INDEX
+  // Each segmenter gets an index counter of its own, placed at the segmenter, so the index takes no
+  // wire along the strip. The writer counts the same sequence for its lookup. Kept apart in
+  // synthesis, as the request copies are.
+  logic [LANES-1:0] lane_index_valid;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_index_valid <= '0;
+      shadow_index <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (close) begin
+          lane_index_valid[lane] <= 1'b1;
+          shadow_index[lane] <= '0;
+        end else if (lane_index_valid[lane]) begin
+          lane_index_valid[lane] <= shadow_index[lane] != 7'(NCH - 1);
+          shadow_index[lane] <= shadow_index[lane] + 7'd1;
+        end
       end
     end
   end
@@ -187,6 +308,7 @@ module write_xbar #(
   // Channel c is read from the shadow sets one cycle after its index goes out and written in the
   // cycle after that.
   logic            index_valid;
+  logic [6:0]      writer_index;
   logic            lookup_valid;
   logic [6:0]      lookup_channel;
   logic [NCH-1:0]  slice_map;
@@ -210,15 +332,15 @@ module write_xbar #(
     if (!rst_n) begin
       index_valid <= 1'b0;
       lookup_valid <= 1'b0;
-      shadow_index <= '0;
+      writer_index <= '0;
       desc_wr_en <= 1'b0;
     end else begin
       if (close) begin
         index_valid <= 1'b1;
-        shadow_index <= '0;
+        writer_index <= '0;
       end else if (index_valid) begin
-        index_valid <= shadow_index != 7'(NCH - 1);
-        shadow_index <= shadow_index + 7'd1;
+        index_valid <= writer_index != 7'(NCH - 1);
+        writer_index <= writer_index + 7'd1;
       end
       lookup_valid <= index_valid;
       desc_wr_en <= lookup_valid;
@@ -232,7 +354,7 @@ module write_xbar #(
       slot_base <= 8'(10'(close_slot) * 10'(NCH));
     end
     if (index_valid) begin
-      lookup_channel <= shadow_index;
+      lookup_channel <= writer_index;
     end
     if (lookup_valid) begin
       desc_wr_addr <= slot_base + 8'(lookup_channel);
@@ -242,8 +364,10 @@ module write_xbar #(
   end
 
   // SLICE COMPLETION
-  // A slice is complete once its writer is done and the tokens of all lanes have popped. The
-  // next close waits for the writer, so at most two slices are closed and not yet complete.
+  // A slice is complete once its writer is done and the tokens of all lanes have reached their
+  // queue heads. The next close waits for the writer, so at most two slices are closed and not
+  // yet complete. A token is counted as it is loaded into the head, a cycle before it pops,
+  // which makes up for the cycle of the push register.
   logic                  writer_busy;
   logic [1:0]            closed_count;
   logic [2:0]            closed_slot [2];
@@ -271,7 +395,7 @@ module write_xbar #(
     end else begin
       closed_count <= closed_count + 2'(close) - 2'(complete);
       for (int lane = 0; lane < LANES; lane++) begin
-        token_count[lane] <= token_count[lane] + 2'(head_valid[lane] && head[lane].token) - 2'(complete);
+        token_count[lane] <= token_count[lane] + 2'(token_load[lane]) - 2'(complete);
       end
       slice_ready <= complete;
       if (complete) begin
@@ -291,7 +415,24 @@ module write_xbar #(
   end
 
   // CHECKS
+  logic copies_agree;
+
+  always_comb begin
+    copies_agree = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      copies_agree &= lane_request[lane] == lane_request[0] && lane_last[lane] == lane_last[0];
+      copies_agree &= lane_index_valid[lane] == index_valid && shadow_index[lane] == writer_index;
+      for (int b = 0; b < BANKS; b++) begin
+        copies_agree &= lane_request[0][b][lane] == (head_valid[lane] && !head[lane].token && head[lane].bank == 2'(b));
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      copies_agree &= bank_request[b] == lane_request[0][b] && bank_last[b] == lane_last[0][b];
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) copies_agree);
   assert property (@(posedge clk) disable iff (!rst_n) !close || (writer_idle && !writer_busy && shadow_busy == '0));
   assert property (@(posedge clk) disable iff (!rst_n) !close || closed_count != 2'd2);
   /* verilator lint_on SYNCASYNCNET */

@@ -12,7 +12,7 @@ sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
 Route-16 after the detailed router reached zero violations and fill, drawn by `scripts/layout_picture.py` (as `make flow-layout-picture` does) from a study folder that ran fill and the final stage on it without the ECO stage. The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
-LMUX is not signed off. The RTL is frozen (see the specification, Outline at
+LMUX is not signed off. The outline is fixed (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. Route-13
 (`runs/route_13.rst`, flow of commit 8317d82) ran `make signoff` with two study
 settings, no timing repair after global route and one round of the detailed
