@@ -34,3 +34,8 @@ place-16v,lmux,12,"global placement with lanes, segmenters and write crossbar in
 clock-16,lmux,12,tree with clkinv_16 mid level on route-15's placement (3 threads; not taken),,,,,-0.86,-1045,,,0.10,not routed,not routed,clock_16.rst
 place-16d,lmux,12,placement at density 0.45 to the tree and its global route (3 threads; global route stopped after 136 rounds with overflow),,,,,-0.65,-547,,,0.10,not cleared,not routed,route_16.rst
 route-16s,lmux,12,whole sign-off and our checks on route-16's study layout (fill and GDS from the route without the ECO stage; 4 jobs),,24389,1518300,51.2,-4.070,-9323,1.237,0.000,-0.350,none,"0 DRC (kit deck), LVS pass, 38 antenna nets",route_16.rst
+place-17s,lmux,12,global placement from unit seeds at their planned boxes to placement repair (4 threads; stopped there; not taken),,,,,-5.20,-17217,,,,not routed,not routed,rtl_17.rst
+place-17t,lmux,12,global placement from unit seeds with -init_density_penalty 1e-9 (3 threads; not taken),,,,,,,,,,not routed,not routed,rtl_17.rst
+clock-17,lmux,12,rebuilt core clock tree on route-16's placement and one global route of it (3 threads; not taken),,,,,-0.91,-870,,,0.10,41,not routed,rtl_17.rst
+rtl-17,lmux,12,RTL pipeline of d445040 through the committed flow to the clock tree (4 threads) and the global-route stage (6 threads; stopped with 5 overflow),133677,,,,-0.21,,,,0.10,5 in 2 gcells,not routed,rtl_17.rst
+rtl-17p,lmux,12,global route of rtl-17's tree with congestion allowed and timing before repair (6 threads),,,,,-8.12,-2682,,,,5 in 2 gcells,not routed,rtl_17.rst

@@ -26,18 +26,23 @@ taken from the route without the ECO stage) ended `SIGNOFF FAIL` with 24
 checks passed: DRC, LVS, routing, IR drop and power pass, and setup at ss
 misses by 4.07 ns, because wires along the strip sit inside one cycle. Our
 lane report passes on it, and our clock report fails (5.61 ns insertion).
-Every open item stands in `signoff/pending`.
+Run rtl-17 (`runs/rtl_17.rst`, commit d445040) then pipelined the RTL so that
+no cycle carries more than one strip-long wire, keeping every cycle at the
+link ports. Its placement meets setup at ss with placement parasitics, and at
+global route before repair its total negative slack is a sixth of route-16's,
+but global route left 5 overflow at bank 2's top edge, and it has not been
+routed further. Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
-| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench, 7ff63c2 |
-| workload occupancy | at least 75% | 75.00% | bench `test=workload`, 7ff63c2 |
-| workload truncated words | 0 | 0 | bench `test=workload`, 7ff63c2 |
-| workload drained | 100% | 100.00% | bench `test=workload`, 7ff63c2 |
-| workload slices | at least 16 | 20 | bench `test=workload`, 7ff63c2 |
-| workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`, 7ff63c2; reference model 290 |
-| coverage of the RTL | 90% of lines and of branches | 99.66% of lines, 98.95% of branches | sign-off coverage, 7ff63c2 |
-| mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 10), 19 of 20 in control (survivor 99; 2 proved equivalent) | sign-off mutants, 7ff63c2 |
+| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench on the RTL of d445040 |
+| workload occupancy | at least 75% | 75.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
+| workload truncated words | 0 | 0 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
+| workload drained | 100% | 100.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
+| workload slices | at least 16 | 20 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
+| workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`, 7ff63c2 and d445040 (equal); reference model 290 |
+| coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 98.92% of branches | sign-off coverage, d445040 |
+| mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 15 of 20 in control (survivors 97, 98, 105, 107, 108; 1 proved equivalent in each set) | sign-off mutants, d445040 |
 | cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.2% | route-16 study layout, e9adcd8 |
@@ -67,13 +72,19 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   on a framer copy that takes each address word one cycle later (9 cycles).
   The bound with table words of the other link added has not been seen to
   fail.
-- Mutant 99 (an early restart of a continuing burst) moves one idle cycle
-  while both links send payload and gives the same words; no check at the
-  ports tells it apart. Mutant 10 (bit 9 of lane 1's occupancy count) needs a
-  channel that holds all 512 blocks. The test plan argues by hand, not by a
-  proof tool, that no channel can; the `hot` run reads 499 blocks, and `make
+- Mutant 98 (an early restart of a continuing burst, mutant 99 of the earlier
+  draw) moves one idle cycle while both links send payload and gives the same
+  words; no check at the ports tells it apart. Mutant 11 (bit 9 of lane 1's
+  occupancy count) needs a channel that holds all 512 blocks. The test plan
+  argues by hand, not by a proof tool, that no channel can, for the block
+  allocation before run rtl-17; the `hot` run reads 499 blocks, and `make
   bench-stuck` shows that read failing with bit 8 stuck. Occupancy of lanes
   0, 2 and 3 is only checked against zero after the drain.
+- The RTL pipeline of run rtl-17 left four new survivors: a grant copy of the
+  write crossbar that drifts and writes the same word twice (97), which a
+  write-once check at the bank ports would catch, a stimulus gap in the
+  framer's lost-grant prediction (107), and two framer registers that look
+  redundant by reading (105, 108). None has a test yet (`tb/README.rst`).
 - Timing at global route is far from the placement estimate: on route-16,
   nets with pins just below and just above the macro row take 5 to 9 times
   their placement capacitance, because global route sends them along the
