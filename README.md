@@ -106,6 +106,10 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   670 um to three or four scattered flops of a row and carry up to 22
   antenna diodes (1,202 diodes on 438 clock nets). The same branch causes the
   hold misses on scan hops between rows.
+- The ECO stage (`make flow-eco`) is too slow for the closing run on
+  route-16: its repair touched 6,488 nets, their incremental global route
+  took 1 h 35 min, and its detailed route had not left round 0 after 1 h 30
+  min when it was stopped (`runs/route_16.rst`).
 - Antenna repair after global route puts diodes on nets that repair_design
   has already sized, and those nets carry the remaining slew and capacitance
   misses.
