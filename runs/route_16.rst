@@ -348,5 +348,5 @@ database's worst setup (-4.034 ns) and hold (-0.801 ns) at ss.
 
 The ECO stage on route-16 (``make flow-eco``) spent 1 h 35 min in its
 incremental global route of 6,488 nets, and its detailed route had not left
-round 0 after 1 h 30 min when this was written. An ECO that long does not fit
-the closing run, so the next ECO must touch far fewer nets.
+round 0 after 1 h 40 min, when it was stopped. It gave no result. An ECO that
+long does not fit the closing run, so the next ECO must touch far fewer nets.

@@ -108,8 +108,8 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   hold misses on scan hops between rows.
 - The ECO stage (`make flow-eco`) is too slow for the closing run on
   route-16: its repair touched 6,488 nets, their incremental global route
-  took 1 h 35 min, and its detailed route had not left round 0 after 1 h 30
-  min when it was stopped (`runs/route_16.rst`).
+  took 1 h 35 min, and its detailed route had not left round 0 after 1 h 40
+  min, when it was stopped (`runs/route_16.rst`).
 - Antenna repair after global route puts diodes on nets that repair_design
   has already sized, and those nets carry the remaining slew and capacitance
   misses.
