@@ -240,3 +240,18 @@ macro's top edge crosses (y 766 to 773 um), on the bank's read data nets
 
 Not run on this RTL: a global route without overflow, repair after global
 route, detailed route, extraction, and the sign-off checks of the layout.
+
+Segmenter decode
+----------------
+
+A later change took the fair share lookup out of the decode cycle. Decode now
+looks up the occupancy and quota of both the frame word's channel and the
+current channel and lets the frame flag pick one, so the lane word only
+selects behind its wire. The fair share table is built from ``free_blocks``
+one cycle later, and the decision stage looks the share up by the staged
+quota. The share that the decision sees is thus the one that decode read
+before, ``f(free_blocks)`` of the same cycle, so the change is exact. The
+bench passed 18 of 18 items with its 21 figures equal to d445040's, coverage
+reached 99.70% of lines and 98.93% of branches, and the mutants caught 28 of
+30 and 15 of 20 (a new survivor, 18, is listed in the testbench notes). Its
+effect on the layout was not run.
