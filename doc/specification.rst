@@ -172,25 +172,18 @@ Write path
 The write path takes these core cycles:
 
 #. ``lane_rx``: FIFO read into the lane word register.
-#. ``segmenter``: decode, which takes the channel's occupancy and quota into
-   the stage registers.
-#. ``segmenter``: the fair share lookup by quota and its comparison with
-   occupancy, the block decision, which each channel makes from its own state,
-   then channel state lookup and packing. A completed word with its bank and
-   row is pushed to the lane's write queue.
+#. ``segmenter``: decode, which takes the channel's occupancy and fair share
+   into the stage registers.
+#. ``segmenter``: the comparison of occupancy and fair share, the block
+   decision, which each channel makes from its own state, then channel state
+   lookup and packing. A completed word with its bank and row is pushed to the
+   lane's write queue.
 #. ``write_xbar``: the push register at the queue holds the word, which enters
    the queue, or its head register when the queue is empty.
 #. ``write_xbar``: each data bank grants one of the queue heads that target it,
    round-robin over the four lanes, starting after the lane granted last, and
    loads its bank write register. The granted queue pops in the same cycle.
 #. The SRAM writes on port 0.
-
-Decode looks up the occupancy and quota of both the channel named by a frame
-word and the current channel, and the frame flag picks one of them at the end.
-In the cycle of the wire from the lane word register, the lane word thus only
-selects. The fair share table holds one share for each quota value and is
-built one cycle later than decode would need it, so the decision stage looks
-up the share that decode would have taken for the same word.
 
 The push register gives the segmenter's packing and the wire to the queue a
 cycle of their own. The grant is computed at every lane's queue, to pop, and at

@@ -86,22 +86,17 @@ module segmenter #(
   end
 
   // FAIR SHARE TABLE
-  // One share per quota value. The table runs a cycle late, so that the decision stage reads the
-  // share that decode would have read for the same word. free_late resets to zero so that the
-  // table also matches in the first cycle after reset.
+  // One share per quota value, so that the decode stage only selects.
   logic [9:0] free_blocks;
-  logic [9:0] free_late;
   logic       above_watermark;
   logic [9:0] fair_share [16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_blocks <= 10'd512;
-      free_late <= '0;
       above_watermark <= 1'b0;
     end else begin
       free_blocks <= 10'd512 - total_occupancy;
-      free_late <= free_blocks;
       above_watermark <= total_occupancy >= {1'b0, cfg_watermark};
     end
   end
@@ -113,48 +108,36 @@ module segmenter #(
       end
     end else begin
       for (int q = 0; q < 16; q++) begin
-        fair_share[q] <= 10'(({4'b0, free_late} * 14'(q)) >> 3);
+        fair_share[q] <= 10'(({4'b0, free_blocks} * 14'(q)) >> 3);
       end
     end
   end
 
   // DECODE STAGE
-  // Occupancy and quota are looked up for both the channel of a frame word and the current
-  // channel, and the frame flag picks one at the end, so that only a select follows the lane
-  // word's wire. The share lookup and the compare wait for the decision stage.
+  // The channel's occupancy and share are taken here, and compared in the decision stage, so
+  // that the compare does not follow the lane word's wire in the same cycle.
   local_t              current_channel;
-  logic [CHANNELS-1:0] frame_select;       // channel named by the lane word
-  logic [CHANNELS-1:0] current_select;
+  local_t              decode_channel;
   logic [CHANNELS-1:0] decode_select;
-  logic [3:0]          frame_quota;
-  logic [3:0]          current_quota;
   logic [3:0]          decode_quota;
-  logic [9:0]          frame_occupancy;
-  logic [9:0]          current_occupancy;
   logic [9:0]          decode_occupancy;
 
+  assign decode_channel = word_frame ? word_data[15:11] : current_channel;
+
   always_comb begin
-    frame_quota = '0;
-    current_quota = '0;
-    frame_occupancy = '0;
-    current_occupancy = '0;
+    decode_quota = '0;
+    decode_occupancy = '0;
     for (int i = 0; i < CHANNELS; i++) begin
-      frame_select[i] = word_data[15:11] == local_t'(i);
-      current_select[i] = current_channel == local_t'(i);
-      frame_quota = frame_quota | ({4{frame_select[i]}} & quota[i]);
-      current_quota = current_quota | ({4{current_select[i]}} & quota[i]);
-      frame_occupancy = frame_occupancy | ({10{frame_select[i]}} & occupancy[i]);
-      current_occupancy = current_occupancy | ({10{current_select[i]}} & occupancy[i]);
+      decode_select[i] = decode_channel == local_t'(i);
+      decode_quota = decode_quota | ({4{decode_select[i]}} & quota[i]);
+      decode_occupancy = decode_occupancy | ({10{decode_select[i]}} & occupancy[i]);
     end
-    decode_select = word_frame ? frame_select : current_select;
-    decode_quota = word_frame ? frame_quota : current_quota;
-    decode_occupancy = word_frame ? frame_occupancy : current_occupancy;
   end
 
   logic [CHANNELS-1:0] stage_select;      // channel of the staged word, none when no word
   logic [15:0]         stage_half;
   logic [9:0]          stage_occupancy;
-  logic [3:0]          stage_quota;
+  logic [9:0]          stage_share;
   logic                stage_forward;     // the word ahead took a block of this channel
   logic [CHANNELS-1:0] channel_take;
 
@@ -176,7 +159,7 @@ module segmenter #(
     if (word_valid) begin
       stage_half <= word_data;
       stage_occupancy <= decode_occupancy;
-      stage_quota <= decode_quota;
+      stage_share <= fair_share[decode_quota];
     end
   end
 
@@ -186,9 +169,6 @@ module segmenter #(
   logic [8:0]  lookup_chain;
   logic [15:0] lookup_pending;
   logic [15:0] lookup_loss;
-  logic [9:0]  lookup_share;
-
-  assign lookup_share = fair_share[stage_quota];
 
   always_comb begin
     lookup_length = '0;
@@ -236,7 +216,7 @@ module segmenter #(
     end
   end
 
-  assign over_share = {1'b0, stage_occupancy} + 11'(stage_forward) >= {1'b0, lookup_share};
+  assign over_share = {1'b0, stage_occupancy} + 11'(stage_forward) >= {1'b0, stage_share};
   assign refused = hand_empty || (above_watermark && over_share);
   assign word_length = close ? '0 : lookup_length;
   assign take = |channel_take;

@@ -241,17 +241,22 @@ macro's top edge crosses (y 766 to 773 um), on the bank's read data nets
 Not run on this RTL: a global route without overflow, repair after global
 route, detailed route, extraction, and the sign-off checks of the layout.
 
-Segmenter decode
-----------------
+Segmenter decode (not taken)
+----------------------------
 
-A later change took the fair share lookup out of the decode cycle. Decode now
-looks up the occupancy and quota of both the frame word's channel and the
-current channel and lets the frame flag pick one, so the lane word only
-selects behind its wire. The fair share table is built from ``free_blocks``
-one cycle later, and the decision stage looks the share up by the staged
-quota. The share that the decision sees is thus the one that decode read
-before, ``f(free_blocks)`` of the same cycle, so the change is exact. The
-bench passed 18 of 18 items with its 21 figures equal to d445040's, coverage
-reached 99.70% of lines and 98.93% of branches, and the mutants caught 28 of
-30 and 15 of 20 (a new survivor, 18, is listed in the testbench notes). Its
-effect on the layout was not run.
+A change after d445040 took the fair share lookup out of the decode cycle.
+Decode looked up the occupancy and quota of both the frame word's channel and
+the current channel and let the frame flag pick one, and the fair share table
+was built from ``free_blocks`` one cycle later (from a register that resets to
+zero), so that the decision stage looked up by the staged quota the same share
+that decode had read. The bench passed with its figures unchanged, and the
+mutants caught 28 of 30 and 15 of 20 (a new survivor in segmenter 2's
+occupancy select). With OpenSTA on its synthesized netlist (ss, ideal clock
+and wires), the gates behind the lane wire fell from 17 to 20 cells (4.68 to
+4.82 ns) to 8 to 13 cells (3.26 to 3.89 ns), but the decision stage, whose
+result crosses to the write crossbar's push registers, grew from 4.66 to 4.85
+ns to 5.31 to 5.52 ns. Both cycles carry a wire, so the change moves about
+1 ns from one to the other. It was not judged on a layout, and it was taken
+out again, so the RTL stays that of d445040, which run rtl-17 placed and
+routed globally. A sequential equivalence run of the two segmenters was
+started and stopped unfinished.

@@ -35,14 +35,14 @@ routed further. Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
-| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench, RTL of the decode change |
+| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench on the RTL of d445040 |
 | workload occupancy | at least 75% | 75.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload truncated words | 0 | 0 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload drained | 100% | 100.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload slices | at least 16 | 20 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`, 7ff63c2 and d445040 (equal); reference model 290 |
-| coverage of the RTL | 90% of lines and of branches | 99.70% of lines, 98.93% of branches | sign-off coverage, RTL of the decode change |
-| mutants caught | 85% of all, 70% in control logic | 28 of 30 (survivors 11, 18), 15 of 20 in control (survivors 97, 98, 105, 107, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of the decode change |
+| coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 98.92% of branches | sign-off coverage, d445040 |
+| mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 15 of 20 in control (survivors 97, 98, 105, 107, 108; 1 proved equivalent in each set) | sign-off mutants, d445040 |
 | cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.2% | route-16 study layout, e9adcd8 |
@@ -80,9 +80,7 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   allocation before run rtl-17; the `hot` run reads 499 blocks, and `make
   bench-stuck` shows that read failing with bit 8 stuck. Occupancy of lanes
   0, 2 and 3 is only checked against zero after the drain.
-- The RTL pipeline of run rtl-17 and its decode change left five new
-  survivors: a stuck select in segmenter 2's occupancy lookup (18), which the
-  fair-share cases do not reach, a grant copy of the
+- The RTL pipeline of run rtl-17 left four new survivors: a grant copy of the
   write crossbar that drifts and writes the same word twice (97), which a
   write-once check at the bank ports would catch, a stimulus gap in the
   framer's lost-grant prediction (107), and two framer registers that look
