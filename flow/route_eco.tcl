@@ -117,7 +117,24 @@ foreach net [dict values $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets routed again"
+# The incremental global route may take a clock net's wire rule off to relieve congestion (GRT-0273),
+# and the detailed router would then route it at default width and spacing. Every rule held before
+# the route is set again before the detailed route, and each one restored is printed.
+set rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} { dict set rules [$net getName] [list $net $rule] }
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+dict for {name pair} $rules {
+    lassign $pair net rule
+    set now [$net getNonDefaultRule]
+    if {$now eq "NULL" || [$now getName] ne [$rule getName]} {
+        $net setNonDefaultRule $rule
+        puts "eco: wire rule [$rule getName] set again on $name"
+    }
+}
+puts "eco: [dict size $rules] nets hold a wire rule"
 detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
 
 # ANTENNAS
