@@ -64,11 +64,11 @@ test-bench-stuck:
 
 # SIGN-OFF
 # The flow from RTL to GDS, the whole sign-off on its result, then the checks that sign-off does not make.
-# Both parts run even if the first fails.
+# Both parts run even if the first fails. SIGNOFF_FLAGS passes options such as --record or -j to sign-off.
 .PHONY: signoff
 signoff: flow-gds
 	@status=0; \
-	signoff run signoff/lmux.toml -D flow=$(FLOW_DIR) || status=1; \
+	signoff run signoff/lmux.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
 	exit $$status
 
