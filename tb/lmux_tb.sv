@@ -42,10 +42,10 @@ module lmux_tb;
 
   // SIGNALS
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic        slice_marker = 1'b0;
   logic        apb_clk = 1'b0;
-  logic        apb_rst_n = 1'b0;
+  logic        apb_rst_n = 1'b1;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
@@ -1578,6 +1578,13 @@ module lmux_tb;
   endtask
 
   // RESETS
+  // Both resets start high and fall at time zero. A pin that is low from its declaration gives no falling edge, so
+  // from a start of ones the synchronizers would read released and the core would run unreset up to its first edge.
+  initial begin
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+  end
+
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     core_reset_at = $realtime;

@@ -89,9 +89,6 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   design and does not compile that check, so sign-off counts 97 as a
   survivor. Mutants 105 and 108 (framer registers) are argued equivalent by
   reading the RTL, not by a proof tool (`tb/README.rst`).
-- With assertions on, a bench run from a start of ones stops at 1 ns on the
-  write crossbar's copy check while the core reset is low, so such runs are
-  made with assertions off; the cause was not traced.
 - Timing at global route is far from the placement estimate: on route-16,
   nets with pins just below and just above the macro row take 5 to 9 times
   their placement capacitance, because global route sends them along the
