@@ -85,6 +85,8 @@ export GRT_SETUP_MARGIN = 0.05
 export GRT_HOLD_MARGIN = 0.0
 export GRT_REPAIR_ITERATIONS = 600
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
+# The ECO stage repairs by default; 0 passes the routed database on after its extraction and report.
+export ECO_REPAIR = 1
 # A study may stop the detailed router after this many rounds; 0 routes to the end.
 export DRT_END_ITERATION = 0
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

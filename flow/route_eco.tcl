@@ -68,6 +68,11 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     write_db $env(FLOW_DIR)/6_2_eco.odb
     exit
 }
+if {!$env(ECO_REPAIR)} {
+    puts "eco: repair is off (ECO_REPAIR = 0), the database passes unchanged"
+    write_db $env(FLOW_DIR)/6_2_eco.odb
+    exit
+}
 
 # REPAIR
 # The bars of the earlier repairs, so that flops and clock gates keep their size. Every instance's
@@ -78,6 +83,24 @@ set_max_fanout $env(REPAIR_MAX_FANOUT) [current_design]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+# A buffer that the repair removes merges its two nets, and the merged wire then joins the old pins
+# with a diagonal that the router rejects (DRT-1010), so each routed net's pins are kept as well.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set routed_pins [$net getName] [net_pins $net]
+    }
 }
 
 global_route -start_incremental
@@ -112,14 +135,23 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+set merged 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![dict exists $routed_pins $name]} continue
+    if {[net_pins $net] ne [dict get $routed_pins $name]} {
+        dict set touched $name $net
+        incr merged
+    }
+}
+puts "eco: $merged nets changed their pins without a changed cell"
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets routed again"
-# The incremental global route may take a clock net's wire rule off to relieve congestion (GRT-0273),
-# and the detailed router would then route it at default width and spacing. Every rule held before
-# the route is set again before the detailed route, and each one restored is printed.
+# Under congestion the incremental global route routes a clock net's guide without its wire rule
+# (GRT-0273). The rule on each net is checked after it and set again if it is gone.
 set rules [dict create]
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
