@@ -2,7 +2,6 @@
 
 import argparse
 import os
-import re
 import sys
 
 import klayout.db as db
@@ -47,29 +46,32 @@ def merge_layouts(layout, top_name, gds_files):
 
 def count_def_vias(def_file):
     """Vias placed by the NETS and SPECIALNETS sections, with DO arrays expanded."""
+    # The writer wraps long statements and stacks vias on one point ("( x y ) L1M1_PR_MR M1M2_PR"),
+    # so each section is read as one stream of words, and a via is a name after a point or a via.
     counts = {"NETS": 0, "SPECIALNETS": 0}
-    section = None
     names = set()
-    via_pattern = re.compile(r"\)\s+([^\s()+;]+)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?")
+    keywords = {"RECT", "NEW", "MASK", "VIRTUAL", "SHAPE", "DO", "BY", "STEP", "(", ")", "+", ";", "-"}
     with open(def_file) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
+        text = handle.read()
+    for section in counts:
+        start = text.find(f"\n{section} ")
+        end = text.find(f"\nEND {section}", start)
+        if start < 0 or end < 0:
+            continue
+        words = text[start:end].split()
+        after_point = False
+        for index, word in enumerate(words):
+            if word == ")":
+                after_point = True
                 continue
-            if words[0] in counts:
-                section = words[0]
+            if not after_point or word in keywords or word.lstrip("-").isdigit() or word == "*":
+                after_point = False
                 continue
-            if words[0] == "END" and len(words) > 1 and words[1] in counts:
-                section = None
-                continue
-            if section is None or ")" not in line:
-                continue
-            for match in via_pattern.finditer(line):
-                name = match.group(1)
-                if name in ("RECT", "NEW", "MASK", "VIRTUAL", "SHAPE") or name.isdigit():
-                    continue
-                names.add(name)
-                counts[section] += int(match.group(2) or 1) * int(match.group(3) or 1)
+            names.add(word)
+            rows = columns = 1
+            if index + 4 < len(words) and words[index + 1] == "DO" and words[index + 3] == "BY":
+                rows, columns = int(words[index + 2]), int(words[index + 4])
+            counts[section] += rows * columns
     return counts, names
 
 
