@@ -145,6 +145,25 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $merged nets changed their pins without a changed cell"
+
+# The detailed router joins a wire piece that ends on an extended point with the next piece into one
+# diagonal segment and stops (DRT-1010), also on nets that it would not route again. Every net with
+# such a point, as its own earlier route wrote them, loses its wires too (1,643 on gate-18).
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code == $::odb::dbWireDecoder_POINT_EXT} {
+            dict set touched [$net getName] $net
+            incr extended
+            break
+        }
+    }
+}
+puts "eco: $extended nets have an extended point"
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
