@@ -9,12 +9,13 @@ netlists, SPEF and SDC, together with the lane report (see Lane capture report).
 ``make lane-report`` writes the lane report. None of the views is committed.
 
 The block is not signed off. The README's table of targets gives every open
-item with its figure. The figures in these notes come from run route-16 (flow
-commit e9adcd8) unless another run is named, on the layout that fill and the
-final stage made from its detailed route without the ECO stage. That layout is
-routed to zero violations and passes DRC and LVS, but it misses setup at ss by
-4.07 ns and the core clock limits, so its views serve to try the hand-off path
-and to start the chip's floorplan, not to close the chip's timing.
+item with its figure. The figures in these notes come from run gate-18 unless
+another run is named. Its layout is the flow of commit 1430de6 through
+detailed routing, with fill, the final stage and the GDS by the flow of commit
+b69be9f without the ECO stage's repair (``ECO_REPAIR=0``). It is routed to zero
+violations, but it misses setup at ss by 2.30 ns and the core clock limits, so
+its views serve to try the hand-off path and to start the chip's floorplan,
+not to close the chip's timing.
 
 Views
 -----
@@ -61,7 +62,7 @@ Outline and pins
 The die is 5,539.08 x 1,124.32 um with its origin at the south-west corner, and
 the core lies about 10 um inside it. The floorplan script places the pins on
 met2 on the south and north edges and on met3 on the west edge. The east edge
-has no pins. We measured the pins of route-16 from its final database:
+has no pins. We measured the pins of gate-18 from its final database:
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +353,7 @@ shifts on its own clock and all six clocks must run in the shift mode:
 
    * - chains
      - clock
-     - flops (route-16)
+     - flops (gate-18)
    * - 0 to 3
      - ``lane0_clk`` to ``lane3_clk``
      - 313 each
@@ -361,19 +362,19 @@ shifts on its own clock and all six clocks must run in the shift mode:
      - 630
    * - 5 to 16
      - ``core_clk``
-     - 1,866 to 1,886
+     - 1,940 to 1,957
 
 The clock gates are ``sdlclkp`` cells whose test enable is ``scan_en``. Our scan
-simulation of the final netlist of route-16 shifted a pattern through all 17
-chains in 1,952 cycles. Only the shift mode is constrained. A capture mode has
+simulation of the final netlist of gate-18 shifted a pattern through all 17
+chains in 2,021 cycles. Only the shift mode is constrained. A capture mode has
 no constraints yet, so capture timing at speed is not covered.
 
 Timing models
 -------------
 
 The Liberty views model the block in the functional mode at one corner each,
-with the parasitics extracted from its final layout. The views of route-16
-hold these arcs:
+with the parasitics extracted from its final layout. The views of gate-18
+hold these arcs (the same counts as route-16's):
 
 .. list-table::
    :header-rows: 1
@@ -427,5 +428,5 @@ corner with a 10% derate. These figures rest on it and are estimates:
   SRAMs' share of the power
 
 No arc of the timing models starts or ends at an SRAM pin (checked when the
-views of route-16 were written), and no SRAM lies on a lane capture path, so
+views of gate-18 were written), and no SRAM lies on a lane capture path, so
 neither the models nor the lane report rest on the typical SRAM view.

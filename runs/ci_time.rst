@@ -138,3 +138,16 @@ on eight threads and the repair of a global route. The mutants alone took
    test: 4 passed, 0 failed in 1727 s
 
 That is 28 min 47 s, over the 20 minutes on a loaded machine.
+
+A clean clone of commit 4b9ad11 (with the bench's reset edge at time zero)
+ran it with six threads beside two ECO runs and a sign-off run:
+
+.. code-block:: text
+
+   test: test-flow passed at 1133 s
+   test: test-signoff passed at 1183 s
+   test: test-cases passed at 1727 s
+   test: 4 passed, 0 failed in 1727 s
+
+The later commits of that round change the ECO stage, the GDS stream and
+documents, which ``make test`` does not run.

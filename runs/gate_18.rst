@@ -211,9 +211,8 @@ failing, by the estimate) and inserted 11 hold buffers. That estimate has no
 parasitics for the new nets (EST-0027), so it is not a routed figure. With
 unchanged cells locked, legalization moved new and resized cells at most
 63 um, and 2,692 nets lost their wires (route-16's ECO: 6,488). Its
-incremental route was still running when the session ended, so the stage was
-stopped without a result, and fill, the final stage, the GDS and sign-off
-were not run on gate-18.
+incremental route was still running when the session ended. The stage's
+later runs are recorded below.
 
 Long-wire limit in repair (mwl-18, stopped)
 -------------------------------------------
@@ -228,7 +227,45 @@ in all. Its design repair was still running (49,336 nets left) when the
 session ended, so it was stopped without figures after repair. The flow was
 not changed.
 
-While routing again, the ECO stage's incremental global route took the
-non-default rule off ``clock_gate_spine_net`` and ``clock_gate_branch_3_net``
-(GRT-0273, to reduce congestion). Clock nets that the repair touched must keep
-their rule, which the stage does not yet ensure.
+ECO stage on gate-18
+--------------------
+
+The stage ran three times on gate-18's routed database. Each run repaired the
+same way as the first one described above (423 cells resized, 420 buffers in
+515 nets, an estimate of -0.46 ns after 677 iterations, 11 hold buffers, new
+cells moved at most 63 um), at eight threads in the first run and six in the
+others. Each then stopped in its detailed route:
+
+======  ===========================  =======================  ==========================
+run     flow                         nets routed again        end
+======  ===========================  =======================  ==========================
+1       17f3a77, 8 threads           2,692                    DRT-1010 on 138 nets
+2       4b9ad11, 6 threads           2,785 (93 merged)        DRT-1010 on 177 nets
+3       11ca4ad, 6 threads           4,357 (1,572 extended)   killed for memory in round 0
+======  ===========================  =======================  ==========================
+
+DRT-1010 ("Unsupported non-orthogonal wire") had two causes, and the stage now
+handles both:
+
+- Repair removes buffers, and the merged net keeps both old wires, which then
+  meet in a diagonal between the removed buffer's pins. The stage keeps each
+  routed net's pins before the repair and takes the wires off every net whose
+  pins changed without a changed cell (93 nets).
+- The router writes each wire piece as a path of two points, some with an
+  extension on one end. Reading such a piece next to another, it joins the
+  two into one diagonal segment and stops, also on nets that it would not
+  route again. None of the 177 nets of run 2 was touched, and their wires are
+  orthogonal in the database and in the DEF. The stage now takes the wires off
+  every net with an extended point (1,643 on gate-18's routed database, 1,572
+  of them not touched already), so that the router lays them again.
+
+Run 3 passed the point where the others stopped and reached 20% of round 0
+(32 minutes) without DRT-1010. The kernel then stopped it for memory (12.3 GB
+at the time), together with the sign-off run beside it. The stage has
+therefore still not finished on gate-18, and gate-18's sign-off layout was
+built with ``ECO_REPAIR=0`` (below).
+
+The incremental global route printed GRT-0273 for six clock nets (the gate
+spine, gate branches 1, 3, 4 and 6 and two north taps). It routes their guides
+at default width under congestion, but the rule stays on the nets. The stage
+checks all 37 rules after that route, and found none to set again.
