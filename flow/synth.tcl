@@ -27,9 +27,27 @@ if {$env(SYNTH_KEEP_HIERARCHY)} {
 setattr -set keep 1 t:sky130_sram_* t:sky130_fd_sc_hd__sdlclkp_*
 
 # COARSE AND FINE
+# The coarse steps of synth are run one by one so that memory gets -nowiden. A widened register
+# array is mapped as rows of several elements (state_block[1][20] would hold element 18, bit 2),
+# and its flip-flops then no longer carry the RTL's element and bit in their names.
+yosys proc
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+
 # -noabc leaves adders to the delay-driven mapping below, with Kogge-Stone carry units;
 # the kit's full-adder map gives slow ripple chains at the slow corner.
-synth -top $env(DESIGN_NAME) -noabc -extra-map +/choices/kogge-stone.v -run :fine
 synth -top $env(DESIGN_NAME) -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 delete t:\$print
