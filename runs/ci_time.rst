@@ -151,3 +151,13 @@ ran it with six threads beside two ECO runs and a sign-off run:
 
 The later commits of that round change the ECO stage, the GDS stream and
 documents, which ``make test`` does not run.
+
+A clean clone of commit 98a96e8 (synthesis without widened memories) passed
+with four threads beside a sign-off run:
+
+.. code-block:: text
+
+   test: test-flow passed at 1033 s
+   test: test-signoff passed at 1711 s
+   test: test-cases passed at 2291 s
+   test: 4 passed, 0 failed in 2291 s

@@ -269,3 +269,29 @@ The incremental global route printed GRT-0273 for six clock nets (the gate
 spine, gate branches 1, 3, 4 and 6 and two north taps). It routes their guides
 at default width under congestion, but the rule stays on the nets. The stage
 checks all 37 rules after that route, and found none to set again.
+
+RTL match of gate-18's final netlist
+------------------------------------
+
+Sign-off's ``rtl`` check failed on gate-18's final netlist: 486 registers'
+next states differ from the RTL and 1,778 are not matched, nearly all of them
+elements of register arrays. Yosys's ``memory_share`` and ``opt_mem_widen``
+had widened 34 arrays (the framers' ``state_block``, ``state_left`` and
+``state_offset`` by 16, seven segmenter arrays by 4), and ``memory_map`` then
+made one register per widened row. The flop ``state_block[r][b]_reg`` holds
+element 16r + b/9, bit b mod 9, which a SAT query on the D inputs of gate-18's
+synthesized netlist confirmed for four flops (``state_block[1][20]_reg`` holds
+element 18, bit 2). Sign-off reads the RTL without widening, so it paired
+different bits by name: 484 of the 486 are such pairs, and the unmatched
+registers depend on them.
+
+Commit 98a96e8 runs synthesis's coarse steps one by one with ``memory -nomap
+-nowiden``. The netlist has 133,555 cells (gate-18: 133,677) and the same
+25,255 flops. ``signoff run --only rtl`` on that netlist, linked into a
+database without placement, proved all 25,625 registers equal to the RTL.
+
+The same run on gate-18's own synthesized netlist also passed, on sign-off's
+second reading of the RTL, which widens the arrays the same way. Why the final
+netlist of the same synthesis fails where its synthesized netlist passes was
+not traced. The new synthesis has not been through the back end, so ``rtl``
+on a final layout of it is open, as are ``equiv``, ``gatesim`` and timing.
