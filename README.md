@@ -10,31 +10,29 @@ sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
 ![Routed layout of gate-18](runs/lmux_gate18.png)
 
-Gate-18 after the detailed router reached zero violations, drawn by `scripts/layout_picture.py` (as `make flow-layout-picture` does) from the route stage's database, before the ECO stage and fill. The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered at their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
+Gate-18 after the detailed router reached zero violations, drawn by `scripts/layout_picture.py` (as `make flow-layout-picture` does) from the route stage's database, which the final layout keeps unchanged apart from fill. The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered at their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The outline is fixed (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. Route-13
-(`runs/route_13.rst`, flow of commit 8317d82) ran `make signoff` with two study
-settings, no timing repair after global route and one round of the detailed
-router, and left 301,289 router violations. The causes of its misses were then
+(`runs/route_13.rst`) left 301,289 router violations; the causes were
 measured and fixed stage by stage (`runs/route_14.rst`, `runs/lanes_14.rst`,
-`runs/electrical_14.rst`). Route-16 (`runs/route_16.rst`, flow of commit e9adcd8) took the
-committed flow from route-15's clock tree through global and detailed
-routing: global route had no overflow, and the detailed router reached zero
-violations in 14 rounds. The whole sign-off of its layout (fill and GDS
-taken from the route without the ECO stage) ended `SIGNOFF FAIL` with 24
-checks passed: DRC, LVS, routing, IR drop and power pass, and setup at ss
-misses by 4.07 ns, because wires along the strip sit inside one cycle. Our
-lane report passes on it, and our clock report fails (5.61 ns insertion).
-Run rtl-17 (`runs/rtl_17.rst`, commit d445040) then pipelined the RTL so that
-no cycle carries more than one strip-long wire, keeping every cycle at the
-link ports. Run gate-18 (`runs/gate_18.rst`, commit 1430de6) gathers each link
-table row's flops at its clock gate after global placement and took that RTL
-through detailed routing: zero router violations, 36 antenna nets, and before
-the ECO stage setup at ss misses by 2.30 ns (331 ns in all, against route-16's
-4.03 and 9,323), hold at ff by 0.11 ns, and recovery passes. Our clock report
-reads 5.02 ns insertion and 1.45 ns derated skew on it. Its ECO stage, fill,
-GDS and sign-off have not run. Every open item stands in `signoff/pending`.
+`runs/electrical_14.rst`), and route-16 (`runs/route_16.rst`, commit e9adcd8)
+was the first layout routed to zero violations, with setup at ss missing by
+4.07 ns because strip-long wires sat inside one cycle. Run rtl-17
+(`runs/rtl_17.rst`, commit d445040) pipelined the RTL so that no cycle carries
+more than one such wire, and run gate-18 (`runs/gate_18.rst`) gathers each link
+table row at its clock gate after global placement.
+
+Gate-18 is the layout of this round: the flow of commit 1430de6 through
+detailed routing (zero router violations, 36 antenna nets), then fill, the
+final stage and the GDS by the flow of commit b69be9f with `ECO_REPAIR=0`,
+because the ECO stage has not yet finished a run on it (`runs/gate_18.rst`,
+ECO stage on gate-18). Extracted, setup at ss misses by 2.30 ns (331 ns in
+all), hold at ff by 0.11 ns, and recovery passes. Our clock report reads
+5.02 ns insertion and 1.45 ns derated skew against 4.0 and 0.7 ns, our lane
+report passes at both corners (`doc/lane_report.rst`), and the views read
+back together (`make views`). The whole sign-off of that layout (`signoff run signoff/lmux.toml --record -j 12`) had passed 16 checks and left the antenna check open when this was written; its routing, DRC, IR-drop and timing checks were still running.
+Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
@@ -48,23 +46,24 @@ GDS and sign-off have not run. Every open item stands in `signoff/pending`.
 | mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 834f5d9 |
 | cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
-| utilization of the final layout | at most 68% | 51.2% | route-16 study layout, e9adcd8 |
-| setup at ss, func | slack at least 0 | -2.30 ns before the ECO stage, 331 ns in all (open); route-16's final layout -4.07 ns, 7,050 of 50,223 endpoints | gate-18 route stage, extracted by the ECO stage, 1430de6; route-16 sign-off, e9adcd8 |
-| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.07 ns ff; shift +1.24 ns ss | route-16 sign-off, e9adcd8 |
-| hold at every corner, both modes | slack at least 0 | -0.11 ns at ff before the ECO stage (open); route-16's final layout -0.81 ns ss, -0.57 ns tt, -0.35 ns ff, only on scan hops between link table rows behind different clock gates | gate-18 route stage, extracted by the ECO stage, 1430de6; route-16 sign-off, e9adcd8 |
-| core clock insertion at ss | at most 4.0 ns | 5.02 ns latest on the routed layout, behind the link table's row gates (open); route-16 5.61 ns | our clock report on gate-18's route, 1430de6; route-16, e9adcd8 |
-| core clock skew at ss | at most 0.7 ns derated | 1.45 ns on the routed layout (open); route-16 1.96 ns | our clock report on gate-18's route, 1430de6; route-16, e9adcd8 |
-| clock pin slew at tt | at most 150 ps | 195 of 24,389 pins over, 1,285 ps worst, at link table rows (open) | route-16 sign-off, e9adcd8 |
-| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.887 ns, spread at most 0.032 ns at both corners (doc/lane_report.rst) | route-16 study layout, e9adcd8 |
-| lane clock minus data at ss | under 0.5 ns | at most 0.209 ns | route-16 study layout, e9adcd8 |
-| slew, capacitance, fanout | none over their limits | 1,369 pins over the slew limit and 159 over capacitance at ss, most on nets loaded with antenna diodes after repair (open) | route-16 sign-off, e9adcd8 |
+| utilization of the final layout | at most 68% | 51.3% | our utilization check on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
+| setup at ss, func | slack at least 0 | -2.30 ns, 331 ns in all (open; sign-off's timing checks had not finished when this was written); route-16's final layout -4.07 ns | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.07 ns ff; shift +1.24 ns ss (gate-18 not yet read) | route-16 sign-off, e9adcd8 |
+| hold at every corner, both modes | slack at least 0 | -0.11 ns at ff (open); route-16's final layout -0.81 ns ss, -0.57 ns tt, -0.35 ns ff on scan hops between link table rows | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
+| core clock insertion at ss | at most 4.0 ns | 5.02 ns latest, behind the link table's row gates (open); route-16 5.61 ns; clock-19 4.15 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
+| core clock skew at ss | at most 0.7 ns derated | 1.45 ns (open); route-16 1.96 ns; clock-19 0.78 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
+| clock pin slew at tt | at most 150 ps | 195 of 24,389 pins over, 1,285 ps worst, at link table rows (open; gate-18 not yet read) | route-16 sign-off, e9adcd8 |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.894 ns, spread at most 0.041 ns at both corners (`doc/lane_report.rst`) | our lane report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
+| lane clock minus data at ss | under 0.5 ns | at most 0.204 ns | our lane report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
+| slew, capacitance, fanout | none over their limits | 1,859 slew or capacitance violators at ss (open), unrepaired since the ECO stage has not finished | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill) |
 | global route overflow | none | 1 in the gcell at bank 2's top edge, carried to the detailed router, which cleared it | gate-18, 1430de6 |
 | detailed route violations | none | 0 after 12 rounds (2 h 02 min on 8 threads), and 0 again after the stage's antenna repair (48 min) | gate-18, 1430de6 |
-| DRC, LVS, antennas | none | DRC 0 by the kit's deck, LVS passes (SRAMs as black boxes), 38 antenna nets (open) | route-16 sign-off, e9adcd8 |
-| static IR drop | at most 3% per rail | 0.054% VDD, 0.061% VSS | route-16 sign-off, e9adcd8 |
-| power at tt with the workload's activity | | 242.5 mW, SRAMs estimated | route-16 sign-off, e9adcd8 |
-| gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, power, corners, parasitics, constraints | sign-off | pass | route-16 sign-off, e9adcd8 |
-| CI wall time | about 20 minutes | 28 min 47 s with six threads, beside a detailed route on eight threads and a global route; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of c05ebfd and 503831a (`runs/ci_time.rst`) |
+| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes), 36 antenna nets (open); DRC had not finished when this was written (route-16: 0 by the kit's deck) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); route-16 sign-off, e9adcd8 |
+| static IR drop | at most 3% per rail | 0.054% VDD, 0.061% VSS (gate-18's drop check had not finished when this was written) | route-16 sign-off, e9adcd8 |
+| power at tt with the workload's activity | | 242.5 mW, SRAMs estimated (gate-18's power check passes, 8 of 8) | route-16 sign-off, e9adcd8 |
+| RTL match of the final netlist | sign-off | passes (6 of 6); an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/gate_18.rst` |
+| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, grid, placement, rtl, lvs, power, crossings and macros pass; routing, DRC, IR drop and the timing checks had not finished when this was written | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
+| CI wall time | about 20 minutes | 28 min 47 s with six threads, beside two ECO runs and a sign-off run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4b9ad11 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
 
@@ -103,23 +102,34 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
 - Placements that held the units to the plan's bands either spread them to
   the ends again (0.35) or overflowed global route (0.55), see
   `runs/route_14.rst`.
-- The core clock meets neither limit on the routed layout. On route-16 the
-  link table's gate leaf nets ran 300 to 670 um to scattered flops and took
-  antenna diodes; gate-18 gathers each row at its gate, which shortened them
-  to 33 um at the median and took the diodes on clock nets from 1,202 to 29.
-  Insertion fell from 5.61 to 5.02 ns and derated skew from 1.96 to 1.45 ns,
-  but the latest registers are still the table's rows, now behind the gate
-  spine, branches and clkinv_4 groups above the gates.
 - The worst setup path on gate-18 is still the segmenter decode (lane word
   wire and fair share lookup in one cycle), followed by the link table read
   and the allocation request into the total occupancy.
-- The ECO stage (`make flow-eco`) was too slow for the closing run on
-  route-16: its repair touched 6,488 nets, their incremental global route
-  took 1 h 35 min, and its detailed route had not left round 0 after 1 h 40
-  min, when it was stopped (`runs/route_16.rst`). It now locks every
-  unchanged cell around legalization, so that only new and resized cells
-  move. On gate-18 that took the nets routed again from 6,488 to 2,692,
-  but the run was stopped in its incremental route, so it has not finished.
+- The ECO stage (`make flow-eco`) has not finished a run. On route-16 its
+  repair touched 6,488 nets and its route was stopped in round 0. It now
+  locks every unchanged cell around legalization (2,692 nets on gate-18),
+  takes the wires off nets that a removed buffer merged and off nets with an
+  extended wire point, which the router read as diagonals (DRT-1010), and
+  sets again any clock wire rule that the incremental global route dropped.
+  Its third run on gate-18 passed the point where the router had stopped and
+  was then stopped for memory in round 0 of its detailed route
+  (`runs/gate_18.rst`). Gate-18's final layout was therefore built with
+  `ECO_REPAIR=0`, which leaves its 1,859 slew and capacitance violators and
+  its hold misses unrepaired.
+- Sign-off's `rtl` check failed on gate-18's final netlist in one run and
+  passed in the next on the same files, which we did not explain. Yosys had
+  widened 34 register arrays and named each flop by its widened row, so that
+  names paired different bits. Synthesis now keeps the arrays unwidened, and
+  its netlist passes `rtl` with every register proved on the first reading,
+  but it has not been through the back end.
+- The core clock has missed its limits in four trees: route-16's H-tree
+  (5.61 ns, 1.96 ns routed), clock-17 (5.54 ns, 2.00 ns at global route),
+  gate-18 with the rows at their gates (5.02 ns, 1.45 ns routed) and clock-19
+  with gate quarters in place of the gate spine (4.15 ns, 0.78 ns at global
+  route, not routed; `runs/clock_19.rst`). Every sink sees about 6.4 mm of
+  trunk from the west pin, so we expect a routed insertion near 4.2 to 4.3 ns
+  with clock-19. The limits stay open in `signoff/pending` with gate-18's
+  figures.
 - Antenna repair after global route puts diodes on long single wires that
   design repair left between a repeater and a few gates (450 to 1,900 um,
   up to 55 diodes on one net), which a diode cannot mend; a long-wire limit
@@ -155,9 +165,9 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 | `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench (the flipped directed word, the late framer copy and the stuck occupancy bit) |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
-| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database (`make flow-eco`: repair on extracted parasitics and a route of what it touched), fill, the final database and the GDS |
+| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database (`make flow-eco`: repair on extracted parasitics and a route of what it touched; `ECO_REPAIR=0` passes the routed database on after its extraction), fill, the final database and the GDS |
 | `make flow-layout-picture` | a PNG of the final database (macros, logic density, clock trunk, power grid and pins), in the build folder |
-| `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml`, then our own checks (`make -f checks/checks.mk checks`) |
+| `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml` (with `SIGNOFF_FLAGS`, for example `--record -j 12`), then our own checks (`make -f checks/checks.mk checks`) |
 | `python3 model/workload.py` | the workload budgets of the reference model |
 
 `build/` holds every result and is never committed; `make` rebuilds it from
