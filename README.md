@@ -31,7 +31,7 @@ ECO stage on gate-18). Extracted, setup at ss misses by 2.30 ns (331 ns in
 all), hold at ff by 0.11 ns, and recovery passes. Our clock report reads
 5.02 ns insertion and 1.45 ns derated skew against 4.0 and 0.7 ns, our lane
 report passes at both corners (`doc/lane_report.rst`), and the views read
-back together (`make views`). The whole sign-off of that layout (`signoff run signoff/lmux.toml --record -j 12`) had passed 16 checks and left the antenna check open when this was written; its routing, DRC, IR-drop and timing checks were still running.
+back together (`make views`). The whole sign-off of that layout (`signoff run signoff/lmux.toml --record -j 12`) had passed 17 checks and left the antenna check open when it was stopped at the end of the working session, with its routing, DRC and timing checks still running, so it has no verdict.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -47,7 +47,7 @@ Every open item stands in `signoff/pending`.
 | cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.3% | our utilization check on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
-| setup at ss, func | slack at least 0 | -2.30 ns, 331 ns in all (open; sign-off's timing checks had not finished when this was written); route-16's final layout -4.07 ns | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
+| setup at ss, func | slack at least 0 | -2.30 ns, 331 ns in all (open; sign-off's timing checks had not finished when the run was stopped); route-16's final layout -4.07 ns | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
 | setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.07 ns ff; shift +1.24 ns ss (gate-18 not yet read) | route-16 sign-off, e9adcd8 |
 | hold at every corner, both modes | slack at least 0 | -0.11 ns at ff (open); route-16's final layout -0.81 ns ss, -0.57 ns tt, -0.35 ns ff on scan hops between link table rows | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
 | core clock insertion at ss | at most 4.0 ns | 5.02 ns latest, behind the link table's row gates (open); route-16 5.61 ns; clock-19 4.15 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
@@ -58,11 +58,11 @@ Every open item stands in `signoff/pending`.
 | slew, capacitance, fanout | none over their limits | 1,859 slew or capacitance violators at ss (open), unrepaired since the ECO stage has not finished | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill) |
 | global route overflow | none | 1 in the gcell at bank 2's top edge, carried to the detailed router, which cleared it | gate-18, 1430de6 |
 | detailed route violations | none | 0 after 12 rounds (2 h 02 min on 8 threads), and 0 again after the stage's antenna repair (48 min) | gate-18, 1430de6 |
-| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes), 36 antenna nets (open); DRC had not finished when this was written (route-16: 0 by the kit's deck) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); route-16 sign-off, e9adcd8 |
-| static IR drop | at most 3% per rail | 0.054% VDD, 0.061% VSS (gate-18's drop check had not finished when this was written) | route-16 sign-off, e9adcd8 |
+| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes), 36 antenna nets (open); DRC had not finished when the run was stopped (route-16: 0 by the kit's deck) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); route-16 sign-off, e9adcd8 |
+| static IR drop | at most 3% per rail | 0.054% VDD, 0.061% VSS on route-16; gate-18's IR check passes (2 of 2) | route-16 sign-off, e9adcd8 |
 | power at tt with the workload's activity | | 242.5 mW, SRAMs estimated (gate-18's power check passes, 8 of 8) | route-16 sign-off, e9adcd8 |
 | RTL match of the final netlist | sign-off | passes (6 of 6); an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/gate_18.rst` |
-| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, grid, placement, rtl, lvs, power, crossings and macros pass; routing, DRC, IR drop and the timing checks had not finished when this was written | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
+| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, grid, placement, rtl, lvs, power, crossings, macros and ir pass; routing, DRC and the timing checks had not finished when the run was stopped | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
 | CI wall time | about 20 minutes | 28 min 47 s with six threads, beside two ECO runs and a sign-off run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4b9ad11 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
