@@ -273,25 +273,63 @@ checks all 37 rules after that route, and found none to set again.
 RTL match of gate-18's final netlist
 ------------------------------------
 
-Sign-off's ``rtl`` check failed on gate-18's final netlist: 486 registers'
-next states differ from the RTL and 1,778 are not matched, nearly all of them
-elements of register arrays. Yosys's ``memory_share`` and ``opt_mem_widen``
-had widened 34 arrays (the framers' ``state_block``, ``state_left`` and
-``state_offset`` by 16, seven segmenter arrays by 4), and ``memory_map`` then
-made one register per widened row. The flop ``state_block[r][b]_reg`` holds
-element 16r + b/9, bit b mod 9, which a SAT query on the D inputs of gate-18's
-synthesized netlist confirmed for four flops (``state_block[1][20]_reg`` holds
-element 18, bit 2). Sign-off reads the RTL without widening, so it paired
-different bits by name: 484 of the 486 are such pairs, and the unmatched
-registers depend on them.
+The first sign-off run of gate-18's final layout (stopped later for memory)
+failed the ``rtl`` check: 486 registers' next states differed from the RTL
+and 1,778 were not matched, nearly all of them elements of register arrays.
+The second run, on the same files, passed it (6 of 6 items, all but four
+merged ``wq_free[0]`` registers paired), on its second reading of the RTL. We
+did not trace why the two runs differ. The first ran beside three other heavy
+jobs.
+
+The failing pairs come from synthesis. Yosys's ``memory_share`` and
+``opt_mem_widen`` had widened 34 arrays (the framers' ``state_block``,
+``state_left`` and ``state_offset`` by 16, seven segmenter arrays by 4), and
+``memory_map`` then made one register per widened row. The flop
+``state_block[r][b]_reg`` holds element 16r + b/9, bit b mod 9, which a SAT
+query on the D inputs of gate-18's synthesized netlist confirmed for four
+flops (``state_block[1][20]_reg`` holds element 18, bit 2). A reading of the
+RTL without widening pairs different bits by name: 484 of the 486 were such
+pairs, and the unmatched registers depend on them.
 
 Commit 98a96e8 runs synthesis's coarse steps one by one with ``memory -nomap
 -nowiden``. The netlist has 133,555 cells (gate-18: 133,677) and the same
 25,255 flops. ``signoff run --only rtl`` on that netlist, linked into a
-database without placement, proved all 25,625 registers equal to the RTL.
+database without placement, proved all 25,625 registers equal to the RTL on
+the first reading. The new synthesis has not been through the back end.
 
-The same run on gate-18's own synthesized netlist also passed, on sign-off's
-second reading of the RTL, which widens the arrays the same way. Why the final
-netlist of the same synthesis fails where its synthesized netlist passes was
-not traced. The new synthesis has not been through the back end, so ``rtl``
-on a final layout of it is open, as are ``equiv``, ``gatesim`` and timing.
+Sign-off of gate-18's final layout
+----------------------------------
+
+Fill, the final stage and the GDS ran from the route stage's database by the
+flow of commit b69be9f with ``ECO_REPAIR=0`` (four threads). The GDS stream's
+own via count had read 1,382,542 vias in the DEF against 1,534,789 placed,
+because it counted line by line and missed vias at the start of a wrapped
+line and the second via of a stack on one point (``L1M1_PR_MR M1M2_PR``). It
+now reads each section as one stream of words, and on gate-18 the counts are
+equal.
+
+The first ``signoff run signoff/lmux.toml -D flow=build/flow --record -j 7``
+was killed by the kernel for memory after 1 h 47 min (14.8 GB), beside an ECO
+run, a release run and a study. The second (``-j 12``) passed 17 checks:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 4906 s
+   PASS  power        8 of 8 items passed, 5132 s
+   PASS  ir           2 of 2 items passed, 5757 s
+   OPEN  antenna      0 of 1 items passed, 4663 s
+           fail nets: 36 nets break an antenna rule: u_apb_regs/_1198_ on met3 at u_apb_regs/_3204_/A (ratio 655.21, at most 400.00), ...
+
+Lock, design, size, structure, equiv, bench, coverage, gatesim, mutants,
+grid, placement, rtl, crossings and macros also passed. Routing, DRC and the
+timing checks (corners, parasitics, slack, clocks, electrical, constraints)
+had not finished when the run was stopped at the end of the session, so the
+run has no verdict and wrote no record.
+
+Our checks on the same layout: the lane report passes at both corners
+(margins at least 0.894 ns, spread at most 0.041 ns), utilization is 51.3%,
+the scan shift passes through all 17 chains in 2,021 cycles, and the
+four-state check passes. The clock report fails at 5.016 ns and 1.451 ns
+(4.199 ns and 0.779 ns right after the tree). ``make views`` wrote every view
+and read them back together (HANDOFF PASS, worst setup -2.298 ns at ss as on
+the database).
