@@ -1,4 +1,4 @@
-# Mean core clock latency under each tap and gate branch, as a record of the tree's balance.
+# Mean core clock latency under each tap and gate quarter, as a record of the tree's balance.
 # The tree is balanced by construction, so nothing is inserted here.
 
 set block [ord::get_db_block]
@@ -32,7 +32,7 @@ proc clock_sinks {net} {
 
 set means {}
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_(tap_\w+|gate_branch_\d+)$} [$inst getName]]} continue
+    if {![regexp {^clock_(tap_\w+|gate_quarter_\w+)$} [$inst getName]]} continue
     set registers [clock_sinks [[$inst findITerm Y] getNet]]
     if {![llength $registers]} continue
     set arrivals [lmap name $registers {get_property [get_pins $name] arrival_max_rise}]

@@ -125,11 +125,13 @@ proc drive_groups {prefix master net groups {place {}}} {
 }
 
 # CORE CLOCK TRUNK
-# An H-tree of clkinv_16, balanced by construction. The root at the west pin drives a spine just
-# below the macro row, and the spine inverter halfway drives four band inverters in the middle
-# channel. Each runs west or east along its band to a quarter point, where two inverters each drive
-# two taps a sixteenth of the strip either side of an eighth point. Every tap so sees five inverters
-# and about 6.4 mm of wire. On 1.4 mm segments clkinv_16 took 0.35 ns/mm at ss, clkbuf_16 0.55.
+# An H-tree of clkinv_16, balanced by construction. The root at the west pin drives two spine
+# inverters halfway, one just below and one above the macro row, and each drives the two band
+# inverters of its band in the middle channel. One spine inverter for both bands drove 2.1 mm and
+# four inputs and was the slowest stage (0.75 ns at global route). Each band inverter runs west or
+# east along its band to a quarter point, where two inverters each drive two taps a sixteenth of
+# the strip either side of an eighth point. Every tap so sees five inverters and about 6.4 mm of
+# wire. On 1.4 mm segments clkinv_16 took 0.35 ns/mm at ss, clkbuf_16 0.55.
 set trunk_master sky130_fd_sc_hd__clkinv_16
 set tap_master sky130_fd_sc_hd__clkinv_16
 set mid_master sky130_fd_sc_hd__clkinv_8
@@ -152,16 +154,24 @@ proc trunk_stage {name x y input {row 0}} {
 }
 
 set root_net [trunk_stage clock_trunk_root $west_x $root_y $port_net]
-set spine_net [trunk_stage clock_trunk_spine [expr {($west_x + $centre_x) / 2.0}] $spine_y $root_net]
+set spine_x [expr {($west_x + $centre_x) / 2.0}]
+# The north spine keeps two gcells off the macros' top edge, whose pins crowd the gcell row there.
+set spine_nets [dict create \
+    south [trunk_stage clock_trunk_spine_south $spine_x $spine_y $root_net] \
+    north [trunk_stage clock_trunk_spine_north $spine_x [expr {$row_top + 20.0}] $root_net]]
 set taps {}
+set band_nets {}
+set quarters {}
 foreach band {south north} {
     set y [dict get $band_y $band]
     foreach side {west east} sign {-1 1} row {-1 1} {
         set quarter_x [expr {$centre_x + $sign * $width / 4.0}]
-        set band_net [trunk_stage clock_trunk_${band}_$side $centre_x $y $spine_net $row]
+        set band_net [trunk_stage clock_trunk_${band}_$side $centre_x $y [dict get $spine_nets $band] $row]
+        lappend band_nets [list $band $side $quarter_x $band_net]
         foreach half {west east} half_sign {-1 1} half_row {-1 1} {
             set eighth_x [expr {$quarter_x + $half_sign * $width / 8.0}]
             set quarter_net [trunk_stage clock_trunk_${band}_${side}_$half $quarter_x $y $band_net $half_row]
+            lappend quarters $quarter_net
             foreach tap_sign {-1 1} tap_row {-1 1} {
                 set x [expr {$eighth_x + $tap_sign * $width / 16.0}]
                 set name clock_tap_${band}_[llength $taps]
@@ -178,7 +188,7 @@ foreach band {south north} {
 # SINKS
 # Each register and SRAM clock pin goes to the nearest tap of its band; pins in the macro row's
 # height go by the middle line. A clock gate is placed at the centre of its flops, which take
-# leaf buffers below the gate, and the gates hang from their own branch.
+# leaf buffers below the gate, and the gates hang from gate quarters below the bands.
 set tap_sinks [dict create]
 set gates {}
 foreach iterm $sinks {
@@ -201,9 +211,10 @@ foreach iterm $sinks {
     dict lappend tap_sinks [$best getName] [list $x $y $iterm]
 }
 
-# A tap with few sinks would run early, so its sinks join the nearest other tap of its band
-# and the tap is removed.
+# A tap with few sinks would run early on a quarter of its own. Its quarter is the one of the nearest
+# tap with enough sinks, and it is rebuilt there below as a light tap.
 set min_tap_sinks 300
+set adopted [dict create]
 set kept {}
 foreach tap $taps {
     lassign $tap band x net inst
@@ -224,7 +235,7 @@ foreach tap $taps {
         }
     }
     if {$count} {
-        foreach item [dict get $tap_sinks [$net getName]] { dict lappend tap_sinks [$best getName] $item }
+        dict lappend adopted [$best getName] [list [$inst getName] [lmap value [$inst getLocation] {expr {$value / double($micron)}}] [dict get $tap_sinks [$net getName]]]
         dict unset tap_sinks [$net getName]
     }
     puts "clock_trunk: tap [$inst getName] with $count sinks removed"
@@ -234,20 +245,34 @@ foreach tap $taps {
 }
 set taps $kept
 
-# GATE BRANCH
+# A quarter whose two taps were both removed would only load its band net.
+foreach net $quarters {
+    if {[llength [$net getITerms]] > 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    puts "clock_trunk: quarter [$inst getName] without taps removed"
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# GATE QUARTERS
 # A gate moves to the centre of its flops and drives clkbuf_16 leaves beside it for up to five flops
 # each. A row's nine flops lie up to 900 um apart, so flops that span more than 500 um are split
 # further, which keeps their clock-pin slew within 150 ps at tt.
-# A gate and its leaf buffers take about 0.5 ns more than a leaf buffer, so the gates, which all
-# sit at the east end, have a spine of their own beside the main one and skip the band and quarter
-# nodes. Eight inverters on that spine each carry the clock east to an eighth of the gates, where
-# clkinv_4 groups drive them. Each branch inverter is placed along the spine so that every branch
-# has the median length, since the eighths lie from 2.2 to 2.9 mm from the centre.
+# A gate and its leaf buffer take about as long as a tap inverter, a mid and a leaf buffer together,
+# so the gates hang one level below the band. Gate quarter inverters beside the quarter inverter
+# drive clkbuf_16 groups of up to 16 gates of their band and side, at most 16 groups each.
+# A separate gate spine with its own branches was used before. Routed, its spine and the clkinv_4
+# groups came out 50% and up to three times heavier than their estimate, and its registers were the
+# latest by 0.6 ns.
 set gate_leaf_size 5
 set gate_leaf_span 500
+set gate_group_master sky130_fd_sc_hd__clkbuf_16
 set gate_group_size 16
-set gate_group_span inf
-set gate_items {}
+set gate_group_span 400
+set gate_quarter_groups 16
+set gate_items [dict create]
 foreach iterm $gates {
     set gate [$iterm getInst]
     set output [[$gate findITerm GCLK] getNet]
@@ -265,33 +290,34 @@ foreach iterm $gates {
         set name clock_gate_leaf_[string map {/ _ [ _ ] _ . _ \\ {}} [$gate getName]]
         drive_groups $name $leaf_gate_master $output [cluster $flops $gate_leaf_size $gate_leaf_span] [list $x $y]
     }
-    lappend gate_items [concat [pin_xy $iterm] [list $iterm]]
+    lassign [pin_xy $iterm] x y
+    set key [list [expr {$y < $middle ? "south" : "north"}] [expr {$x < $centre_x ? "west" : "east"}]]
+    dict lappend gate_items $key [list $x $y $iterm]
 }
-set gate_spine_net [trunk_stage clock_gate_spine [expr {($west_x + $centre_x) / 2.0}] $spine_y $root_net 1]
-set branches [cluster $gate_items [expr {([llength $gate_items] + 7) / 8}] inf]
-set lengths {}
-foreach branch $branches {
-    lassign [centroid $branch] x y
-    lappend lengths [expr {$x - $centre_x + abs($y - $spine_y)}]
-}
-set length [lindex [lsort -real $lengths] [expr {[llength $lengths] / 2}]]
-set index 0
-foreach branch $branches {
-    lassign [centroid $branch] x y
-    set start [expr {$x + abs($y - $spine_y) - $length}]
-    set net [trunk_stage clock_gate_branch_$index $start $spine_y $gate_spine_net [expr {$index % 2 ? 1 : -1}]]
-    set groups [drive_groups clock_gate_group_$index $gate_group_master $net [cluster $branch $gate_group_size $gate_group_span]]
-    puts [format "clock_trunk: gate branch %d from %.0f to %.0f %.0f: %d gates in %d groups" $index $start $x $y [llength $branch] [llength $groups]]
-    incr index
+foreach entry $band_nets {
+    lassign $entry band side quarter_x band_net
+    if {![dict exists $gate_items [list $band $side]]} continue
+    set items [dict get $gate_items [list $band $side]]
+    set groups [cluster $items $gate_group_size $gate_group_span]
+    set sets [cluster [lmap group $groups {concat [centroid $group] [list $group]}] $gate_quarter_groups inf]
+    set index 0
+    foreach part $sets {
+        set name clock_gate_quarter_${band}_${side}_$index
+        set net [trunk_stage $name $quarter_x [dict get $band_y $band] $band_net [expr {3 + $index}]]
+        drive_groups clock_gate_group_${band}_${side}_$index $gate_group_master $net [lmap item $part {lindex $item 2}]
+        puts [format "clock_trunk: %s: %d gates in %d groups" $name \
+            [tcl::mathop::+ {*}[lmap item $part {llength [lindex $item 2]}]] [llength $part]]
+        incr index
+    }
 }
 
 # WIRE RULE
-# Trunk, gate branch and tap nets are routed at double width and spacing on met3 and met4,
+# Trunk, gate quarter and tap nets are routed at double width and spacing on met3 and met4,
 # which lowers their coupling capacitance. Lower layers keep the default rule for pin access.
 create_ndr -name clock_trunk -width {met1 0.14 met2 0.14 met3 0.6 met4 0.6} \
     -spacing {met1 0.14 met2 0.14 met3 0.6 met4 0.6}
 foreach net [$block getNets] {
-    if {[regexp {^clock_(trunk_\w+|gate_spine|gate_branch_\d+|tap_\w+)_net$} [$net getName]]} {
+    if {[regexp {^clock_(trunk_\w+|gate_quarter_\w+|tap_\w+)_net$} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
@@ -300,8 +326,15 @@ foreach net [$block getNets] {
 # Below each tap a level of clkinv_8 drives the leaf clkbuf_8, so every register sees one
 # inverter and a buffer below its tap. A leaf holds at most CTS_CLUSTER_SIZE pins within a width
 # plus height of twice CTS_CLUSTER_DIAMETER, which keeps the clock-pin slew within 150 ps at tt.
+# A removed tap's sinks come back under a light tap at its place. Joined to the nearest tap they
+# lay up to 1 mm from it, and its registers were the latest of the taps by 0.16 to 0.26 ns at
+# global route.
+# A tap with fewer than 100 leaves gets four mids and a clkinv_8, which it loads about as much as
+# the other taps load their clkinv_16. Routed, such a tap stage took 0.34 ns with a clkinv_16,
+# against 0.50 to 0.56 ns at the other taps.
 set mids 8
 set light_tap_leaves 100
+set light_tap_master sky130_fd_sc_hd__clkinv_8
 foreach tap $taps {
     set net [lindex $tap 2]
     if {![dict exists $tap_sinks [$net getName]]} continue
@@ -309,8 +342,30 @@ foreach tap $taps {
     set leaves [drive_groups $name $leaf_master $net \
         [cluster [dict get $tap_sinks [$net getName]] $env(CTS_CLUSTER_SIZE) [expr {2 * $env(CTS_CLUSTER_DIAMETER)}]]]
     set name [string map {clock_leaf_ clock_mid_} $name]
-    set count [expr {[llength $leaves] < $light_tap_leaves ? $mids / 2 : $mids}]
-    drive_groups $name $mid_master $net [cluster $leaves [expr {max(2, ([llength $leaves] + $count - 1) / $count)}] inf]
+    set count $mids
+    if {[llength $leaves] < $light_tap_leaves} {
+        set count [expr {$mids / 2}]
+        [lindex $tap 3] swapMaster [[ord::get_db] findMaster $light_tap_master]
+    }
+    set size [expr {max(2, ([llength $leaves] + $count - 1) / $count)}]
+    drive_groups $name $mid_master $net [cluster $leaves $size inf]
+    if {[dict exists $adopted [$net getName]]} {
+        foreach entry [dict get $adopted [$net getName]] {
+            lassign $entry removed place items
+            set light [add_clock_buffer $removed $light_tap_master {*}$place]
+            connect_pin $light A [[[lindex $tap 3] findITerm A] getNet]
+            set light_net [add_clock_net ${removed}_net]
+            connect_pin $light Y $light_net
+            assign_ndr -ndr clock_trunk -net [$light_net getName]
+            set leaf_name [string map {clock_tap_ clock_leaf_} $removed]
+            set extra [drive_groups $leaf_name $leaf_master $light_net \
+                [cluster $items $env(CTS_CLUSTER_SIZE) [expr {2 * $env(CTS_CLUSTER_DIAMETER)}]]]
+            set extra_size [expr {max(2, ([llength $extra] + $mids / 2 - 1) / ($mids / 2))}]
+            drive_groups [string map {clock_leaf_ clock_mid_} $leaf_name] $mid_master $light_net [cluster $extra $extra_size inf]
+            puts [format "clock_trunk: %-22s %5d sinks %4d leaves, light tap on the quarter of %s" \
+                [$light_net getName] [llength $items] [llength $extra] [$net getName]]
+        }
+    }
     puts [format "clock_trunk: %-22s %5d sinks %4d leaves" [$net getName] \
         [llength [dict get $tap_sinks [$net getName]]] [llength $leaves]]
 }

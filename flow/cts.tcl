@@ -13,6 +13,10 @@ foreach macro $env(SRAM_MACROS) {
 read_db $env(FLOW_DIR)/4_3_repair.odb
 read_sdc $env(SDC_FILE)
 source $env(FLOW_SOURCE)/rc.tcl
+# Routed and extracted (gate-18), the clock nets had 0.26 to 0.31 ohm/um on met3 and met4 with their
+# vias, against 0.16 in the layer table, and ran 1.2 times their estimated length. This stage estimates
+# clock wires at those values, so that its repair sees the clock arrivals that routing will give.
+set_wire_rc -clock -resistance 3.4e-4 -capacitance 2.2e-4
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
 set_dont_use $env(DONT_USE_CELLS)
 set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1

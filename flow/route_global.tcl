@@ -79,6 +79,26 @@ if {$env(GRT_ALLOW_CONGESTION)} {
 }
 repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30 {*}$antenna_args
 check_placement -verbose
+
+# TIMING REPAIR AFTER THE DIODES
+# The diodes load the nets that they sit on: on gate-18 they took setup from -0.38 to -1.29 ns at the
+# end of this stage, and the route went on from there. Timing repair therefore runs once more with
+# the same bounds, and design repair behind it, then legalization and an incremental route.
+if {$env(GRT_REPAIR_ITERATIONS) > 0} {
+    estimate_parasitics -global_routing
+    puts "after antenna repair:"
+    report_worst_slack -max
+    report_tns
+    repair_timing -setup -hold -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
+        -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+    unset_case_analysis $test_controls
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $test_controls
+    global_route -start_incremental
+    detailed_placement
+    route_checked $env(FLOW_DIR)/reports/congestion_antenna.rpt -end_incremental
+    check_placement -verbose
+}
 check_antennas -report_file $env(FLOW_DIR)/reports/antenna_groute.rpt
 
 estimate_parasitics -global_routing
