@@ -87,6 +87,9 @@ export GRT_REPAIR_ITERATIONS = 600
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 # The ECO stage repairs by default; 0 passes the routed database on after its extraction and report.
 export ECO_REPAIR = 1
+# The detailed router's result depends on its thread count, which is therefore set here and not by
+# NUM_THREADS. The route and ECO stages take most of the flow's time, and run with 14 of 15 cores.
+export ROUTE_THREADS = 14
 # A study may stop the detailed router after this many rounds; 0 routes to the end.
 export DRT_END_ITERATION = 0
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -11,24 +11,26 @@ STREAM_LEFS := $(TECH_LEF) $(SC_LEF) $(foreach m,$(SRAM_MACROS),$(FLOW_DIR)/view
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 $(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
-$(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DRT_END_ITERATION DIODE_CELL,groute))
-$(eval $(call stamp,eco,flow/route_eco.tcl $(SDC_FILE),REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL ECO_REPAIR,route))
+$(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DRT_END_ITERATION DIODE_CELL ROUTE_THREADS,groute))
+$(eval $(call stamp,eco,flow/route_eco.tcl $(SDC_FILE),REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL ECO_REPAIR ROUTE_THREADS,route))
 $(eval $(call stamp,fill,flow/fill.tcl,FILL_CELLS,eco))
 $(eval $(call stamp,final,flow/final.tcl,FILL_CELLS TAP_CELL,fill))
 $(eval $(call stamp,gds,flow/stream.py $(STREAM_GDS) $(STREAM_TECH),,final))
 
 # STAGES
+ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
+
 $(FLOW_DIR)/6_1_groute.odb: $(STAMPS)/groute.sha | $(FLOW_DIR)/5_cts.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/route_global.tcl > $(LOGS)/6_1_groute.log 2>&1 || { tail -20 $(LOGS)/6_1_groute.log; exit 1; }
 	@scripts/sdc_matches.sh $(LOGS)/6_1_groute.log
 
 $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.sha | $(FLOW_DIR)/6_1_groute.odb
-	$(OPENROAD) flow/route_detail.tcl > $(LOGS)/6_2_route.log 2>&1 || { tail -20 $(LOGS)/6_2_route.log; exit 1; }
+	$(ROUTE_OPENROAD) flow/route_detail.tcl > $(LOGS)/6_2_route.log 2>&1 || { tail -20 $(LOGS)/6_2_route.log; exit 1; }
 
 # The ECO stage repairs timing and slew on extracted parasitics and routes what it touched.
 $(FLOW_DIR)/6_2_eco.odb: $(STAMPS)/eco.sha | $(FLOW_DIR)/6_2_route.odb
-	$(OPENROAD) flow/route_eco.tcl > $(LOGS)/6_2_eco.log 2>&1 || { tail -20 $(LOGS)/6_2_eco.log; exit 1; }
+	$(ROUTE_OPENROAD) flow/route_eco.tcl > $(LOGS)/6_2_eco.log 2>&1 || { tail -20 $(LOGS)/6_2_eco.log; exit 1; }
 	@grep -E "^eco" $(LOGS)/6_2_eco.log
 
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.sha | $(FLOW_DIR)/6_2_eco.odb

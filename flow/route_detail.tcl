@@ -7,7 +7,7 @@ set reports $env(FLOW_DIR)/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# The thread count comes from the command line of openroad.
+# The thread count is ROUTE_THREADS, given on the command line of openroad.
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 # A study may stop the router after DRT_END_ITERATION rounds; the first took 61 minutes on 14 threads.
