@@ -22,7 +22,10 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # PARASITICS
-# OpenRCX with the kit's rules for each corner (maximum for ss, minimum for ff), as the checks extract.
+# OpenRCX reorders every wire that it extracts and drops the router's min-area patches on the way
+# (19,414 on gate-18, whose final layout then failed m3.6 on 5,912 met3 islands). The routed
+# database is therefore extracted by flow/route_extract.tcl in a session of its own, and this
+# session extracts again only after it has written its database.
 proc extract {name} {
     global env reports
     foreach corner {ss ff} rules {max min} {
@@ -30,6 +33,11 @@ proc extract {name} {
         extract_parasitics -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
         write_spef $reports/${name}_$corner.spef
     }
+    read_parasitics $name
+}
+
+proc read_parasitics {name} {
+    global reports
     foreach corner {ss ff} {
         read_spef -corner $corner $reports/${name}_$corner.spef
     }
@@ -57,7 +65,7 @@ proc figures {label} {
     return [list $setup $hold $electrical]
 }
 
-extract eco_before
+read_parasitics eco_before
 lassign [figures before] setup hold electrical
 report_tns -max
 report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/eco_setup_before.rpt
@@ -146,24 +154,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $merged nets changed their pins without a changed cell"
 
-# The detailed router joins a wire piece that ends on an extended point with the next piece into one
-# diagonal segment and stops (DRT-1010), also on nets that it would not route again. Every net with
-# such a point, as its own earlier route wrote them, loses its wires too (1,643 on gate-18).
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
-    $decoder begin $wire
-    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$code == $::odb::dbWireDecoder_POINT_EXT} {
-            dict set touched [$net getName] $net
-            incr extended
-            break
-        }
-    }
-}
-puts "eco: $extended nets have an extended point"
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -211,10 +201,11 @@ if {![design_is_routed -verbose]} {
     error "eco route left unrouted nets"
 }
 
+report_design_area
+write_db $env(FLOW_DIR)/6_2_eco.odb
+
 extract eco_after
 figures after
 report_tns -max
 report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/eco_setup_after.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/eco_hold_after.rpt
-report_design_area
-write_db $env(FLOW_DIR)/6_2_eco.odb
