@@ -333,3 +333,38 @@ four-state check passes. The clock report fails at 5.016 ns and 1.451 ns
 (4.199 ns and 0.779 ns right after the tree). ``make views`` wrote every view
 and read them back together (HANDOFF PASS, worst setup -2.298 ns at ss as on
 the database).
+
+The third run (``--record -j 8``, alone on the machine apart from the first
+stages of run-20) ended after 3 h 11 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lmux (not signed off): 23 passed; failed: routing, drc, record;
+   open: antenna, slack, clocks, electrical
+
+   FAIL  drc      3 of 6    m3.6 (met3 min. area 0.24 um2) 5,912, m1.1 14, m1.2 10
+   FAIL  routing  5 of 8    Min_Area met3 5,912, Metal_Spacing met1 3, NS_Metal met1 1
+   OPEN  slack    38 of 45  setup func ss -2.298 ns (770 endpoints, 331.4 ns);
+                            hold -0.070 ss, -0.081 tt, -0.105 ff on the scan hop
+                            g_row[468].row_value[6] -> g_row[470].row_value[0]/SCD
+   OPEN  clocks   26 of 28  1 of 25,255 clock pins over 150 ps at tt
+                            (u_apb_regs/apb_rst_done_reg/CLK, 582 ps)
+   OPEN  electrical 7 of 19 slew 1,624 pins at ss (scan_en_tree_0_725/A 3.74 ns),
+                            capacitance 235 pins at ss, SRAM dout1 pins over
+                            their own 27.6 fF at tt and ff (25 pins)
+   FAIL  record   the pending row for the record, since the run wrote it
+
+Setup passes at tt (+1.99 ns) and ff (+2.06 ns) and in the shift mode at
+every corner (+1.09 ns at ss). Power at the workload is 243.7 mW (clock
+51.5 mW, SRAMs 73.0 mW) and the static drop 0.061%. The record now holds
+this run's figures (``runs/signoff.csv``).
+
+The met3 islands are a via2 and a via3 joined by a jog of one track, about
+0.19 um2. The route stage's database carries 19,414 min-area patches, and the
+ECO stage's database and the final layout carry none. The ECO stage extracts
+with OpenRCX before it writes its database, and the extraction reorders every
+wire without its patches. Commit 005896a extracts in a session of its own and
+again only after the database is written. The reordered wires are also the
+likely cause of DRT-1010 on untouched nets in the ECO route (route stage's
+second router pass, which reads the same wires unextracted, never met it), so
+the stage no longer reroutes nets with an extended point.

@@ -4,10 +4,9 @@ lmux,bench_directed_link0_words,775
 lmux,bench_directed_link1_words,727
 lmux,bench_hot_truncated_slices,6
 lmux,bench_hot_truncated_words,1840
-lmux,bench_quotas_checked_microslices,432
-lmux,bench_quotas_cut_microslices,49
-lmux,bench_rounds_link0_start_gap_cycles,0
-lmux,bench_rounds_link1_start_gap_cycles,0
+lmux,bench_quotas_checked_microslices,528
+lmux,bench_quotas_cut_microslices,50
+lmux,bench_quotas_full_channel_blocks,499
 lmux,bench_workload_drained_pct,100
 lmux,bench_workload_link0_gap_cycles,218
 lmux,bench_workload_link0_max_words_per_slice,455
@@ -20,16 +19,16 @@ lmux,bench_workload_occupancy_pct,75
 lmux,bench_workload_peak_occupancy_blocks,278
 lmux,bench_workload_slices,20
 lmux,bench_workload_truncated_words,0
-lmux,cell_area_um2,1.41452e+06
+lmux,cell_area_um2,1.52153e+06
 lmux,core_area_um2,6.07931e+06
 lmux,die_area_um2,6.2277e+06
-lmux,excepted_endpoints,2716
+lmux,excepted_endpoints,2830
 lmux,exceptions,34
-lmux,hold_slack_ns,0.025835
+lmux,hold_slack_ns,-0.105208
 lmux,max_delays_ns,15
 lmux,period_ns,12
-lmux,power_mw,239.632
-lmux,setup_slack_ns,-9.98798
-lmux,synth_cells,132970
-lmux,timed_endpoints,106545
-lmux,wire_length_um,1.0399e+07
+lmux,power_mw,243.653
+lmux,setup_slack_ns,-2.29818
+lmux,synth_cells,133671
+lmux,timed_endpoints,110647
+lmux,wire_length_um,1.15822e+07

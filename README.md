@@ -26,43 +26,54 @@ table row at its clock gate after global placement.
 Gate-18 is the layout of this round: the flow of commit 1430de6 through
 detailed routing (zero router violations, 36 antenna nets), then fill, the
 final stage and the GDS by the flow of commit b69be9f with `ECO_REPAIR=0`,
-because the ECO stage has not yet finished a run on it (`runs/gate_18.rst`,
-ECO stage on gate-18). Extracted, setup at ss misses by 2.30 ns (331 ns in
-all), hold at ff by 0.11 ns, and recovery passes. Our clock report reads
-5.02 ns insertion and 1.45 ns derated skew against 4.0 and 0.7 ns, our lane
-report passes at both corners (`doc/lane_report.rst`), and the views read
-back together (`make views`). The whole sign-off of that layout (`signoff run signoff/lmux.toml --record -j 12`) had passed 17 checks and left the antenna check open when it was stopped at the end of the working session, with its routing, DRC and timing checks still running, so it has no verdict.
+because the ECO stage has not yet finished a run with repair on it
+(`runs/gate_18.rst`). The whole sign-off of that layout (`signoff run
+signoff/lmux.toml --record -j 8` at commit 29db870) ended SIGNOFF FAIL: 23
+checks pass, routing and DRC fail on 5,912 met3 islands under the minimum
+area (and 24 met1 markers), antennas (36 nets), slack, clocks and electrical
+are open, and the record check failed only on its pending row, since the run
+wrote the record (`runs/signoff.csv`). Setup at ss misses by 2.30 ns (331 ns
+in all) and hold by 0.11 ns at ff; setup passes at tt, ff and in the shift
+mode. The met3 islands come from the ECO stage, whose extraction dropped the
+router's 19,414 min-area patches before it wrote its database; commit
+005896a fixes that. Our clock report reads 5.02 ns insertion and 1.45 ns
+derated skew against 4.0 and 0.7 ns, our lane report passes at both corners
+(`doc/lane_report.rst`), and the views read back together (`make views`).
+Run-20 (`runs/run_20.rst`), the whole flow from synthesis with clock-19's
+tree and the fixed ECO stage, is in detailed routing. Release 1.0 is not
+stated, since no layout has yet been built, signed off and released from one
+commit.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
-| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench, RTL of d445040 with the bench of 834f5d9 |
+| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
 | workload occupancy | at least 75% | 75.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload truncated words | 0 | 0 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload drained | 100% | 100.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload slices | at least 16 | 20 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
 | workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`, 7ff63c2 and d445040 (equal); reference model 290 |
 | coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 98.92% of branches | sign-off coverage, d445040 |
-| mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 834f5d9 |
-| cells after synthesis | at most 250,000 | 132,970 in all, 124,471 logic cells | route-13 synthesis (not judged by sign-off since the limit changed) |
+| mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
+| cells after synthesis | at most 250,000 | 133,671 in all, 125,012 logic cells | sign-off size of the gate-18 final layout (synthesis of 1430de6; run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.3% | our utilization check on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
-| setup at ss, func | slack at least 0 | -2.30 ns, 331 ns in all (open; sign-off's timing checks had not finished when the run was stopped); route-16's final layout -4.07 ns | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
-| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.07 ns ff; shift +1.24 ns ss (gate-18 not yet read) | route-16 sign-off, e9adcd8 |
-| hold at every corner, both modes | slack at least 0 | -0.11 ns at ff (open); route-16's final layout -0.81 ns ss, -0.57 ns tt, -0.35 ns ff on scan hops between link table rows | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill); route-16 sign-off, e9adcd8 |
+| setup at ss, func | slack at least 0 | -2.298 ns on 770 endpoints, 331.4 ns in all (open); route-16's final layout -4.07 ns | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); route-16 sign-off, e9adcd8 |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +1.99 ns tt, +2.06 ns ff; shift +1.09 ns ss, +2.09 ns tt, +2.45 ns ff | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| hold at every corner, both modes | slack at least 0 | -0.070 ns ss, -0.081 ns tt, -0.105 ns ff in both modes, on one scan hop between link table rows (11 endpoints at ff) (open) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
 | core clock insertion at ss | at most 4.0 ns | 5.02 ns latest, behind the link table's row gates (open); route-16 5.61 ns; clock-19 4.15 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
 | core clock skew at ss | at most 0.7 ns derated | 1.45 ns (open); route-16 1.96 ns; clock-19 0.78 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
-| clock pin slew at tt | at most 150 ps | 195 of 24,389 pins over, 1,285 ps worst, at link table rows (open; gate-18 not yet read) | route-16 sign-off, e9adcd8 |
+| clock pin slew at tt | at most 150 ps | 1 of 25,255 pins over, 582 ps at `u_apb_regs/apb_rst_done_reg/CLK` (open); route-16 195 pins | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); route-16 sign-off, e9adcd8 |
 | lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.894 ns, spread at most 0.041 ns at both corners (`doc/lane_report.rst`) | our lane report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
 | lane clock minus data at ss | under 0.5 ns | at most 0.204 ns | our lane report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
-| slew, capacitance, fanout | none over their limits | 1,859 slew or capacitance violators at ss (open), unrepaired since the ECO stage has not finished | gate-18's ECO stage extraction before repair (OpenRCX, the route stage's database, which the final layout keeps apart from fill) |
+| slew, capacitance, fanout | none over their limits | 1,624 pins over the slew limit and 235 over their load at ss, 25 SRAM dout1 pins over their own 27.6 fF at tt and ff (open), unrepaired since the ECO stage has not finished a run with repair | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
 | global route overflow | none | 1 in the gcell at bank 2's top edge, carried to the detailed router, which cleared it | gate-18, 1430de6 |
 | detailed route violations | none | 0 after 12 rounds (2 h 02 min on 8 threads), and 0 again after the stage's antenna repair (48 min) | gate-18, 1430de6 |
-| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes), 36 antenna nets (open); DRC had not finished when the run was stopped (route-16: 0 by the kit's deck) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); route-16 sign-off, e9adcd8 |
-| static IR drop | at most 3% per rail | 0.054% VDD, 0.061% VSS on route-16; gate-18's IR check passes (2 of 2) | route-16 sign-off, e9adcd8 |
-| power at tt with the workload's activity | | 242.5 mW, SRAMs estimated (gate-18's power check passes, 8 of 8) | route-16 sign-off, e9adcd8 |
-| RTL match of the final netlist | sign-off | passes (6 of 6); an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/gate_18.rst` |
-| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, grid, placement, rtl, lvs, power, crossings, macros and ir pass; routing, DRC and the timing checks had not finished when the run was stopped | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
+| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes); DRC fails on 5,912 met3 islands under 0.24 um2 (m3.6) and 24 met1 markers, cause and fix in `runs/gate_18.rst`; 36 antenna nets (open) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| static IR drop | at most 3% per rail | 0.061% (1.1 mV) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| power at tt with the workload's activity | | 243.7 mW (clock 51.5 mW, SRAMs 73.0 mW, estimated from their typical view) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| RTL match of the final netlist | sign-off | passes (6 of 6) in this run and the one before; an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); `runs/gate_18.rst` |
+| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 23 checks pass (lock, design, size, structure, equiv, coverage, bench, grid, gatesim, mutants, placement, crossings, rtl, lvs, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, goals); SIGNOFF FAIL | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
 | CI wall time | about 20 minutes | 28 min 47 s with six threads, beside two ECO runs and a sign-off run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4b9ad11 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
@@ -102,20 +113,25 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
 - Placements that held the units to the plan's bands either spread them to
   the ends again (0.35) or overflowed global route (0.55), see
   `runs/route_14.rst`.
-- The worst setup path on gate-18 is still the segmenter decode (lane word
-  wire and fair share lookup in one cycle), followed by the link table read
-  and the allocation request into the total occupancy.
-- The ECO stage (`make flow-eco`) has not finished a run. On route-16 its
-  repair touched 6,488 nets and its route was stopped in round 0. It now
-  locks every unchanged cell around legalization (2,692 nets on gate-18),
-  takes the wires off nets that a removed buffer merged and off nets with an
-  extended wire point, which the router read as diagonals (DRT-1010), and
-  sets again any clock wire rule that the incremental global route dropped.
-  Its third run on gate-18 passed the point where the router had stopped and
-  was then stopped for memory in round 0 of its detailed route
-  (`runs/gate_18.rst`). Gate-18's final layout was therefore built with
-  `ECO_REPAIR=0`, which leaves its 1,859 slew and capacitance violators and
-  its hold misses unrepaired.
+- The worst setup path on gate-18 at sign-off is the link table read
+  (`link_phase` to `read_part`, -2.30 ns), then the segmenter decode (lane
+  word wire and fair share lookup in one cycle) and the allocation request
+  into the total occupancy. Run rtl-20 (`runs/rtl_20.rst`) restructures all
+  three exactly, proved equal to the RTL, for 19,683 more cells; it is kept
+  as a diff and has not been placed, and run-20 has the RTL without it. The
+  framer paths have no exact fix yet.
+- The ECO stage (`make flow-eco`) has not finished a run with repair. On
+  route-16 its repair touched 6,488 nets and its route was stopped in round
+  0. On gate-18 it stopped twice on DRT-1010 and once for memory. Its
+  extraction reordered the wires in the session that then wrote the
+  database, which dropped the router's 19,414 min-area patches (5,912 met3
+  islands at sign-off) and, we expect, also made the router read diagonals
+  on untouched nets. Since 005896a it extracts in a session of its own; that
+  version has not yet run with repair. Gate-18's final layout was built with
+  `ECO_REPAIR=0`, which leaves its slew and capacitance violators and its
+  hold misses unrepaired.
+- Design repair does not buffer the SRAM read data pins to their own 27.6 fF
+  limit on the routed layout: 25 dout1 pins are over it at tt and ff.
 - Sign-off's `rtl` check failed on gate-18's final netlist in one run and
   passed in the next on the same files, which we did not explain. Yosys had
   widened 34 register arrays and named each flop by its widened row, so that
