@@ -161,3 +161,15 @@ with four threads beside a sign-off run:
    test: test-signoff passed at 1711 s
    test: test-cases passed at 2291 s
    test: 4 passed, 0 failed in 2291 s
+
+A clean clone of commit 67c0995 (the gate-18 record and the ECO stage's
+extraction fix) passed with four threads beside run-20's detailed route on 14
+threads, a sign-off run and a global route, with 20 to 24 threads asking for
+15 cores:
+
+.. code-block:: text
+
+   test: test-flow passed at 1552 s
+   test: test-signoff passed at 2432 s
+   test: test-cases passed at 2968 s
+   test: 4 passed, 0 failed in 2968 s
