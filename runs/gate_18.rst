@@ -368,3 +368,10 @@ again only after the database is written. The reordered wires are also the
 likely cause of DRT-1010 on untouched nets in the ECO route (route stage's
 second router pass, which reads the same wires unextracted, never met it), so
 the stage no longer reroutes nets with an extended point.
+
+Gate-18's route stage database was taken through the fixed ECO stage
+(``ECO_REPAIR=0``), fill, the final stage and the GDS in a folder of its own.
+Its final database and DEF now carry all 19,414 patches (the earlier final
+layout: none). ``signoff run --only drc,routing`` on that layout was started
+and had not ended when the session's landing time came, so the fix is shown
+on the database and the DEF but not yet by sign-off's DRC.

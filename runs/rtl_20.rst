@@ -78,12 +78,23 @@ crossbar moved by up to 0.4 ns between two runs of the same RTL), so only the
 three changed groups count. The buffer manager grew from 28,504 to 37,738
 cells and each segmenter by about 2,600.
 
+Placement and global route (rtl-21)
+-----------------------------------
+
+Run rtl-21 took the diff on top of 5ab72d2 through the flow to the
+global-route stage (two threads, beside run-20's route). After the tree,
+setup read -0.04 ns (run-20: -0.19 ns) and hold +0.10 ns. The first global
+route did not clear its overflow in 50 extra rounds (run-20 cleared its own),
+and the router then dropped the wire rule of two gate quarter nets
+(GRT-0273) and began another 50. The run was stopped there at the end of the
+working session, with no overflow count and no timing after global route.
+The added cells therefore crowd global route, and the change is not taken
+until that congestion is placed and measured.
+
 Not done
 --------
 
-- No placement or route of this RTL, so its layout slack is not known. The
-  cost of 19,683 cells (3.8% of area, most of it in the buffer manager at the
-  east end) has to be judged at global route against the congestion there.
+- No detailed route of this RTL, so its layout slack is not known.
 - The framer paths stay. Three exact forms (masks formed for both grant
   outcomes, the compare split over the state read, the last pick in separate
   modules) moved them by 0.4 to 0.65 ns in a synthesis of the unit, made

@@ -56,5 +56,15 @@ with the route itself, so the extracted figures will decide.
 Detailed route
 --------------
 
-Started at 12:27 on 14 threads from the global-route stage's database. Its
-figures are recorded when it ends.
+The stage started at 12:27 on 14 threads from the global-route stage's
+database, beside a sign-off run, a CI dry run and a global route, so that 18
+to 24 threads shared the 15 cores. It was stopped in round 2 at the end of the
+working session, so run-20 has no routed database yet:
+
+.. code-block:: text
+
+   round      0         1
+   left   140,020    65,009      (gate-18: 139,613 and 60,050)
+
+Round 0 took 32 minutes and round 1 about 28. The next session restarts the
+stage from the global-route stage's database, which is kept.

@@ -40,7 +40,9 @@ router's 19,414 min-area patches before it wrote its database; commit
 derated skew against 4.0 and 0.7 ns, our lane report passes at both corners
 (`doc/lane_report.rst`), and the views read back together (`make views`).
 Run-20 (`runs/run_20.rst`), the whole flow from synthesis with clock-19's
-tree and the fixed ECO stage, is in detailed routing. Release 1.0 is not
+tree and the fixed ECO stage, reached the end of global route without
+overflow and was stopped in round 2 of its detailed route at the end of the
+session; its global-route database is kept for the next session. Release 1.0 is not
 stated, since no layout has yet been built, signed off and released from one
 commit.
 Every open item stands in `signoff/pending`.
@@ -118,7 +120,9 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   word wire and fair share lookup in one cycle) and the allocation request
   into the total occupancy. Run rtl-20 (`runs/rtl_20.rst`) restructures all
   three exactly, proved equal to the RTL, for 19,683 more cells; it is kept
-  as a diff and has not been placed, and run-20 has the RTL without it. The
+  as a diff, and run-20 has the RTL without it. Placed (rtl-21), its first
+  global route did not clear its overflow in 50 extra rounds, so the added
+  cells crowd the route and the change is not taken yet. The
   framer paths have no exact fix yet.
 - The ECO stage (`make flow-eco`) has not finished a run with repair. On
   route-16 its repair touched 6,488 nets and its route was stopped in round
