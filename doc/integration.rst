@@ -189,9 +189,10 @@ VDD and VSS straps alternate 13.6 um apart. The chip feeds them on met5, by
 straps of its own laid along them or at their west ends, and every strap must
 be fed, since the drop below was computed with a source on each of them.
 
-With the activity of the sustained workload, sign-off of route-16 gives
-242.5 mW at tt and a static drop of 0.061% (1.1 mV) on the worst rail, against
-3% for each rail. The SRAM power in that figure is an estimate. The drop adds
+With the activity of the sustained workload, sign-off of gate-18's final
+layout (run of commit 29db870) gives 243.7 mW at tt, of which the clock takes
+51.5 mW and the SRAMs 73.0 mW, and a static drop of 0.061% (1.1 mV) on the
+worst rail, against 3% for each rail. The SRAM power in that figure is an estimate. The drop adds
 to the chip's own, so the chip's share of the 3% is what the block leaves.
 
 Clocks
@@ -424,7 +425,7 @@ corner with a 10% derate. These figures rest on it and are estimates:
 
 - the setup and hold slack of every path that starts or ends at an SRAM, in
   the block's sign-off at ss and ff
-- the power of 242.5 mW and the static drop of 0.061% of route-16, through the
+- the power of 243.7 mW and the static drop of 0.061% of gate-18, through the
   SRAMs' share of the power
 
 No arc of the timing models starts or ends at an SRAM pin (checked when the
