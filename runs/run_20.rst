@@ -58,13 +58,13 @@ Detailed route
 
 The stage started at 12:27 on 14 threads from the global-route stage's
 database, beside a sign-off run, a CI dry run and a global route, so that 18
-to 24 threads shared the 15 cores. It was stopped in round 2 at the end of the
+to 24 threads shared the 15 cores. It was stopped in round 3 at the end of the
 working session, so run-20 has no routed database yet:
 
 .. code-block:: text
 
-   round      0         1
-   left   140,020    65,009      (gate-18: 139,613 and 60,050)
+   round      0         1         2
+   left   140,020    65,009    59,410      (gate-18: 139,613, 60,050, 55,486)
 
 Round 0 took 32 minutes and round 1 about 28. The next session restarts the
 stage from the global-route stage's database, which is kept.

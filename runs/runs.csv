@@ -45,5 +45,5 @@ mwl-18,lmux,12,repair_design -max_wire_length 500 on gate-18's global placement 
 eco-18,lmux,12,"ECO stage on gate-18's routed database three times (17f3a77 8 threads; 4b9ad11 and 11ca4ad 6 threads); each stopped in its detailed route (DRT-1010 twice, then killed for memory)",,,,,-2.298,-331,,,-0.105,,not finished,gate_18.rst
 clock-19,lmux,12,tree with gate quarters in place of the gate spine on gate-18's placement (runs/clock_19_trunk.diff; 4 threads); judged at global route without repair; setup after the tree stage,,,,,-0.28,-1.31,,,,none,not routed,clock_19.rst
 gate-18-signoff,lmux,12,whole sign-off of gate-18's final layout at 29db870 (--record; -j 8; 3 h 11 min); SIGNOFF FAIL,,25255,,51.3,-2.298,-331.4,1.093,,-0.105,,"5,936 DRC (5,912 m3.6 from the patches dropped by the ECO stage's extraction), 36 antenna nets",gate_18.rst
-run-20,lmux,12,whole flow from synthesis at 7038260 (8 threads) to the end of global route; detailed route on 14 threads at 005896a stopped in round 2,,,,51,-3.90,-82.5,,,,none,"65,009 router violations after round 1 (stopped)",run_20.rst
+run-20,lmux,12,whole flow from synthesis at 7038260 (8 threads) to the end of global route; detailed route on 14 threads at 005896a stopped in round 3,,,,51,-3.90,-82.5,,,,none,"59,410 router violations after round 2 (stopped)",run_20.rst
 rtl-21,lmux,12,rtl-20's restructured RTL on top of 5ab72d2 to global route (2 threads); stopped in the extra rounds of the first global route,,,,,-0.04,,,,,not cleared in 50 extra rounds,not routed,rtl_20.rst

@@ -41,7 +41,7 @@ derated skew against 4.0 and 0.7 ns, our lane report passes at both corners
 (`doc/lane_report.rst`), and the views read back together (`make views`).
 Run-20 (`runs/run_20.rst`), the whole flow from synthesis with clock-19's
 tree and the fixed ECO stage, reached the end of global route without
-overflow and was stopped in round 2 of its detailed route at the end of the
+overflow and was stopped in round 3 of its detailed route at the end of the
 session; its global-route database is kept for the next session. Release 1.0 is not
 stated, since no layout has yet been built, signed off and released from one
 commit.
