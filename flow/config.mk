@@ -87,6 +87,12 @@ export GRT_REPAIR_ITERATIONS = 600
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 # The ECO stage repairs by default; 0 passes the routed database on after its extraction and report.
 export ECO_REPAIR = 1
+# The ECO stage puts this buffer beside the driver of each net that its extraction still finds over
+# the slew or load limit after repair_design (a flop's Q or an SRAM's dout1 on a long routed wire).
+export ECO_DRIVE_BUFFER = sky130_fd_sc_hd__buf_8
+# and this one beside each gate that still breaks the antenna rule after its diodes, so that the
+# long wire ends on the larger input.
+export ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_8
 # The detailed router's result depends on its thread count, which is therefore set here and not by
 # NUM_THREADS. The route and ECO stages take most of the flow's time, and run with 14 of 15 cores.
 export ROUTE_THREADS = 14

@@ -55,6 +55,48 @@ proc electrical_violators {file} {
     return $count
 }
 
+# Nets whose slew or load still breaks its limit on the extracted parasitics after repair_design get
+# a buffer beside their driver. repair_design buffers from its own Steiner estimate, which on this
+# layout misses the routed wire (on gate-18, a link table row's Q read 171 fF extracted for about
+# 50 fF estimated), so that it finds such a net and leaves it; an SRAM's dout1 pin, over its own
+# 27.6 fF, is one as well. The report is read with the test controls free, as the repair is.
+proc electrical_nets {file} {
+    set handle [open $file]
+    set nets [dict create]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+        dict set nets [get_full_name $net] $db_net
+    }
+    close $handle
+    return $nets
+}
+
+proc buffer_drivers {file cell prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    set skipped 0
+    dict for {name db_net} [electrical_nets $file] {
+        set driver ""
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { incr skipped; continue }
+        lassign [$driver getAvgXY] ok x y
+        if {!$ok} { lassign [[$driver getInst] getLocation] x y }
+        insert_buffer -net $name -buffer_cell $cell -buffer_name ${prefix}_$count \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr count
+    }
+    puts "eco: $count nets buffered beside their driver, $skipped without a cell driver left"
+    return $count
+}
+
 proc figures {label} {
     global reports
     set setup [sta::worst_slack -corner ss -max]
@@ -88,10 +130,6 @@ if {!$env(ECO_REPAIR)} {
 set_dont_use $env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set_max_fanout $env(REPAIR_MAX_FANOUT) [current_design]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
 # A buffer that the repair removes merges its two nets, and the merged wire then joins the old pins
 # with a diagonal that the router rejects (DRT-1010), so each routed net's pins are kept as well.
 proc net_pins {net} {
@@ -104,79 +142,147 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set routed_pins [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set routed_pins [$net getName] [net_pins $net]
+
+# An edit round opens the incremental global route and keeps every instance's master and place and
+# every routed net's pins, so that the nets of new, resized, moved and merged cells are known after it.
+proc start_edits {} {
+    global block before routed_pins
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
+    set routed_pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set routed_pins [$net getName] [net_pins $net]
+        }
+    }
+    global_route -start_incremental
 }
 
-global_route -start_incremental
+# The round ends with legalization of only the new and resized cells, since every net on a moved cell
+# is routed again; the nets on changed cells and the nets whose pins changed lose their wires, and
+# the incremental global and detailed route connect them again.
+proc finish_edits {label} {
+    global block before routed_pins reports env
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    set merged 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $touched $name] || ![dict exists $routed_pins $name]} continue
+        if {[net_pins $net] ne [dict get $routed_pins $name]} {
+            dict set touched $name $net
+            incr merged
+        }
+    }
+    puts "eco $label: $merged nets changed their pins without a changed cell"
+
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco $label: [dict size $touched] nets routed again"
+    # Under congestion the incremental global route routes a clock net's guide without its wire rule
+    # (GRT-0273). The rule on each net is checked after it and set again if it is gone.
+    set rules [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} { dict set rules [$net getName] [list $net $rule] }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_$label.rpt
+    dict for {name pair} $rules {
+        lassign $pair net rule
+        set now [$net getNonDefaultRule]
+        if {$now eq "NULL" || [$now getName] ne [$rule getName]} {
+            $net setNonDefaultRule $rule
+            puts "eco $label: wire rule [$rule getName] set again on $name"
+        }
+    }
+    puts "eco $label: [dict size $rules] nets hold a wire rule"
+    detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+}
+
+# Gates that still break the antenna rule after the diodes sit at the end of a long wire on one
+# layer (on gate-18, 450 to 1,900 um from repair buffers to a few gates). Each such gate gets a
+# buffer with a larger input beside it (buf_8: 0.74 um2 of gate against 0.16 to 0.25 for the gates
+# seen, 0.06 on an SRAM's input), so that the long wire ends on the larger gate and the old gate's
+# wire is short.
+proc antenna_pins {file} {
+    set handle [open $file]
+    set pins [dict create]
+    set pin ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            # The report escapes the brackets of bus bits.
+            set pin [string map [list "\\" ""] $name]
+        } elseif {$pin ne "" && [regexp {\(VIOLATED\)} $line]} {
+            dict set pins $pin 1
+        }
+    }
+    close $handle
+    return [dict keys $pins]
+}
+
+proc buffer_antenna_pins {file cell prefix} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set skipped {}
+    foreach name [antenna_pins $file] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend skipped $name
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+            lappend skipped $name
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+        insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name ${prefix}_$count \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr count
+    }
+    puts "eco: $count antenna gates buffered, [llength $skipped] pins not found or outputs left: $skipped"
+    return $count
+}
+
+start_edits
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators -corner ss > $reports/eco_electrical_design.rpt
+buffer_drivers $reports/eco_electrical_design.rpt $env(ECO_DRIVE_BUFFER) eco_drive
 set_case_analysis 0 $test_controls
 repair_timing -setup -hold -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
     -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
-# Legalization moves only new and resized cells, since every net on a moved cell is routed again.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets on changed cells lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-set merged 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $touched $name] || ![dict exists $routed_pins $name]} continue
-    if {[net_pins $net] ne [dict get $routed_pins $name]} {
-        dict set touched $name $net
-        incr merged
-    }
-}
-puts "eco: $merged nets changed their pins without a changed cell"
-
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-# Under congestion the incremental global route routes a clock net's guide without its wire rule
-# (GRT-0273). The rule on each net is checked after it and set again if it is gone.
-set rules [dict create]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} { dict set rules [$net getName] [list $net $rule] }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-dict for {name pair} $rules {
-    lassign $pair net rule
-    set now [$net getNonDefaultRule]
-    if {$now eq "NULL" || [$now getName] ne [$rule getName]} {
-        $net setNonDefaultRule $rule
-        puts "eco: wire rule [$rule getName] set again on $name"
-    }
-}
-puts "eco: [dict size $rules] nets hold a wire rule"
-detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+finish_edits repair
 
 # ANTENNAS
 # New nets are checked, and repaired with one more pass of the router if they break the rule.
@@ -188,6 +294,20 @@ if {$antenna_nets > 0} {
     detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
     puts "eco antenna nets after repair: $antenna_nets"
+}
+if {$antenna_nets > 0} {
+    start_edits
+    buffer_antenna_pins $reports/antenna_eco.rpt $env(ECO_ANTENNA_BUFFER) eco_antenna
+    finish_edits antenna
+    set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
+    puts "eco antenna nets after the buffers: $antenna_nets"
+    if {$antenna_nets > 0} {
+        repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30
+        check_placement -verbose
+        detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+        set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
+        puts "eco antenna nets after the last repair: $antenna_nets"
+    }
 }
 
 set violations [drt::detailed_route_num_drvs]
