@@ -221,7 +221,41 @@ proc finish_edits {label} {
         }
     }
     puts "eco $label: [dict size $rules] nets hold a wire rule"
-    detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+    route_edits $label
+}
+
+# The incremental detailed route can stop with DRT-1231 on a pin of an untouched net next to the
+# edits (run-20: the reset pins of u_segmenter2/loss[163]_reg and u_framer1/address_known[13]_reg,
+# 3.5 minutes into its first round). Such a net loses its wires as well, its guide is routed again,
+# and the route starts over, up to four times.
+proc route_edits {label} {
+    global block reports
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$pins eq "" || $attempt == 4} {
+            error "eco $label: detailed route stopped on attempt $attempt: $message"
+        }
+        global_route -start_incremental
+        set nets [dict create]
+        foreach {match name} $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                set iterm [sta::sta_to_db_pin [get_pins [string map [list "\\" ""] $name]]]
+            }
+            set net [$iterm getNet]
+            dict set nets [$net getName] $net
+        }
+        foreach net [dict values $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "eco $label: DRT-1231 on attempt $attempt, [dict size $nets] more nets routed again: [dict keys $nets]"
+        global_route -end_incremental -congestion_report_file $reports/congestion_eco_${label}_$attempt.rpt
+    }
 }
 
 # Gates that still break the antenna rule after the diodes sit at the end of a long wire on one
