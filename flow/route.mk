@@ -31,7 +31,13 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.sha | $(FLOW_DIR)/6_1_groute.odb
 # The ECO stage repairs timing and slew on extracted parasitics and routes what it touched.
 $(FLOW_DIR)/6_2_eco.odb: $(STAMPS)/eco.sha | $(FLOW_DIR)/6_2_route.odb
 	$(OPENROAD) flow/route_extract.tcl > $(LOGS)/6_2_extract.log 2>&1 || { tail -20 $(LOGS)/6_2_extract.log; exit 1; }
-	$(ROUTE_OPENROAD) flow/route_eco.tcl > $(LOGS)/6_2_eco.log 2>&1 || { tail -20 $(LOGS)/6_2_eco.log; exit 1; }
+	@rm -f $(FLOW_DIR)/reports/eco_access_nets.txt
+	@for attempt in 1 2 3; do \
+	  echo "$(ROUTE_OPENROAD) flow/route_eco.tcl (attempt $$attempt)"; \
+	  if $(ROUTE_OPENROAD) flow/route_eco.tcl > $(LOGS)/6_2_eco.log 2>&1; then exit 0; fi; \
+	  cp $(LOGS)/6_2_eco.log $(LOGS)/6_2_eco_attempt$$attempt.log; \
+	  grep -q "DRT-1231 on" $(LOGS)/6_2_eco.log || { tail -20 $(LOGS)/6_2_eco.log; exit 1; }; \
+	done; tail -20 $(LOGS)/6_2_eco.log; exit 1
 	@grep -E "^eco" $(LOGS)/6_2_eco.log
 
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.sha | $(FLOW_DIR)/6_2_eco.odb

@@ -198,6 +198,20 @@ proc finish_edits {label} {
         }
     }
     puts "eco $label: $merged nets changed their pins without a changed cell"
+    # Nets on which an earlier attempt of this stage stopped with DRT-1231 (see route_edits).
+    set access 0
+    if {[file exists $reports/eco_access_nets.txt]} {
+        set handle [open $reports/eco_access_nets.txt]
+        foreach name [split [string trim [read $handle]] "\n"] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![dict exists $touched $name]} {
+                dict set touched $name $net
+                incr access
+            }
+        }
+        close $handle
+    }
+    puts "eco $label: $access nets routed again after DRT-1231 in an earlier attempt"
 
     foreach net [dict values $touched] {
         set wire [$net getWire]
@@ -224,38 +238,34 @@ proc finish_edits {label} {
     route_edits $label
 }
 
-# The incremental detailed route can stop with DRT-1231 on a pin of an untouched net next to the
-# edits (run-20: the reset pins of u_segmenter2/loss[163]_reg and u_framer1/address_known[13]_reg,
-# 3.5 minutes into its first round). Such a net loses its wires as well, its guide is routed again,
-# and the route starts over, up to four times.
+# The incremental detailed route can stop with DRT-1231 on a pin next to the edits that has no
+# access point (run-20: the reset pins of u_segmenter2/loss[163]_reg and u_framer1/address_known[13]_reg,
+# 3.5 minutes into the first round). A second route in the same session then read about 117,000
+# violations in its first round, so the session ends instead: the nets of the named pins are added
+# to eco_access_nets.txt, and the make rule starts the stage again, which takes their wires off as
+# well (up to three times).
 proc route_edits {label} {
     global block reports
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} return
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-        if {$pins eq "" || $attempt == 4} {
-            error "eco $label: detailed route stopped on attempt $attempt: $message"
-        }
-        global_route -start_incremental
-        set nets [dict create]
-        foreach {match name} $pins {
-            set iterm [$block findITerm $name]
-            if {$iterm eq "NULL"} {
-                set iterm [sta::sta_to_db_pin [get_pins [string map [list "\\" ""] $name]]]
-            }
-            set net [$iterm getNet]
-            dict set nets [$net getName] $net
-        }
-        foreach net [dict values $nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        puts "eco $label: DRT-1231 on attempt $attempt, [dict size $nets] more nets routed again: [dict keys $nets]"
-        global_route -end_incremental -congestion_report_file $reports/congestion_eco_${label}_$attempt.rpt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$pins eq ""} {
+        error "eco $label: detailed route stopped: $message"
     }
+    set nets {}
+    foreach {match name} $pins {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set iterm [sta::sta_to_db_pin [get_pins [string map [list "\\" ""] $name]]]
+        }
+        lappend nets [[$iterm getNet] getName]
+    }
+    set handle [open $reports/eco_access_nets.txt a]
+    foreach name [lsort -unique $nets] { puts $handle $name }
+    close $handle
+    error "eco $label: DRT-1231 on [llength [lsort -unique $nets]] nets, added to $reports/eco_access_nets.txt: [lsort -unique $nets]"
 }
 
 # Gates that still break the antenna rule after the diodes sit at the end of a long wire on one
