@@ -212,6 +212,21 @@ proc finish_edits {label} {
         close $handle
     }
     puts "eco $label: $access nets routed again after DRT-1231 in an earlier attempt"
+    # Every pin that DRT-1231 named on run-20 (five in two attempts) was the RESET_B pin of a flop on
+    # the core reset tree, so every net that reaches an asynchronous reset or set pin loses its wires
+    # with the edits, and its pins get new access points.
+    set resets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                dict set touched [$net getName] $net
+                incr resets
+                break
+            }
+        }
+    }
+    puts "eco $label: $resets more nets to asynchronous reset or set pins routed again"
 
     foreach net [dict values $touched] {
         set wire [$net getWire]
@@ -240,7 +255,8 @@ proc finish_edits {label} {
 
 # The incremental detailed route can stop with DRT-1231 on a pin next to the edits that has no
 # access point (run-20: the reset pins of u_segmenter2/loss[163]_reg and u_framer1/address_known[13]_reg,
-# 3.5 minutes into the first round). A second route in the same session then read about 117,000
+# 3.5 minutes into the first round; then three more RESET_B pins once those two nets were routed
+# again). A second route in the same session then read about 117,000
 # violations in its first round, so the session ends instead: the nets of the named pins are added
 # to eco_access_nets.txt, and the make rule starts the stage again, which takes their wires off as
 # well (up to three times).
