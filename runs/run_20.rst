@@ -56,15 +56,75 @@ with the route itself, so the extracted figures will decide.
 Detailed route
 --------------
 
-The stage started at 12:27 on 14 threads from the global-route stage's
-database, beside a sign-off run, a CI dry run and a global route, so that 18
-to 24 threads shared the 15 cores. It was stopped in round 3 at the end of the
-working session, so run-20 has no routed database yet:
+The first attempt started at 12:27 on 14 threads beside a sign-off run, a CI
+dry run and a global route (18 to 24 threads on 15 cores), and was stopped in
+round 3 at the end of that working session. The stage was then run again
+from the kept global-route database, alone on the machine, at 14:38, and
+ended at 16:27 (1 h 48 min) with zero router violations. Its first three
+rounds left the same counts as the first attempt (140,020, 65,009, 59,410),
+as the router repeats exactly at a fixed thread count.
 
 .. code-block:: text
 
-   round      0         1         2
-   left   140,020    65,009    59,410      (gate-18: 139,613, 60,050, 55,486)
+   first pass, violations after each round (minutes per round)
+   140,020 (18.5)   65,009 (14.4)   59,410 (14.6)   12,250 (13.4)   2,106 (3.7)
+       543 (1.3)       292 (1.2)       146 (0.8)       112 (1.2)       56 (0.9)
+        25 (0.1)        12              12              0 (0.9)
 
-Round 0 took 32 minutes and round 1 about 28. The next session restarts the
-stage from the global-route stage's database, which is kept.
+   check_antennas: 372 nets; repair_antennas: 1,641 + 148 + 90 + 31 diodes,
+   55 + 3 jumpers; second pass of the router:
+    42,321 (4.9)    12,286 (3.3)    10,189 (2.3)     2,250 (4.4)     582 (1.9)
+       134 (0.9)        62 (0.7)        38 (0.2)        38 (0.2)       0 (1.8)
+
+   antenna nets after the stage: 32 (gate-18: 36); router violations: 0
+
+Gate-18 took 2 h 02 min for the first pass on 8 threads and 48 minutes for
+the second.
+
+ECO stage
+---------
+
+The ECO stage of 68148d0 to 9cc78bf ran on the routed database. Its
+extraction, in a session of its own, read:
+
+.. code-block:: text
+
+   eco before: setup WNS -2.637 ns at ss, hold WNS -0.077 ns at ff,
+               674 slew or capacitance violators at ss       (TNS -284.3 ns)
+
+   gate-18 by the same extraction: -2.298 ns, -0.105 ns, 1,859 violators
+
+The worst paths are again the link table read (``link_phase`` to
+``read_part``, -2.64 to -2.09 ns), and an SRAM read into the read crossbar
+(``u_bank3`` to ``data_word[104]``, -2.52 ns).
+
+Repair, on the extracted parasitics:
+
+- repair_design found 501 slew, 28 fanout and 170 capacitance violations,
+  resized 343 instances and put 166 buffers in 308 nets;
+- 46 nets still over their limit on the extraction got a buffer beside their
+  driver (the new step of 68148d0; on gate-18's database the same step
+  buffered 126 nets, which repair_design had found and left, since its
+  Steiner estimate of a link table row's Q net read about 50 fF where the
+  extraction read 171 fF);
+- repair_timing started from -2.822 ns on 432 endpoints, and reached
+  -0.352 ns (7.1 ns in all) by sizing alone: 446 cells up, 5 swapped for an
+  equal footprint, 34 pin swaps and 2 clones. Its buffer moves all failed
+  (RSZ-0075), since nets changed in the session carry no parasitics
+  (EST-0027); the figure is therefore optimistic for every changed net;
+- hold repair put one buffer on the one hold miss (+0.027 ns after it);
+- 2,267 nets lost their wires and were routed again.
+
+The detailed route of those nets stopped 3.5 minutes into its first round
+with DRT-1231 on two RESET_B pins of core reset tree nets
+(``u_segmenter2/loss[163]_reg``, ``u_framer1/address_known[13]_reg``).
+A second route in the same session after taking those nets' wires off
+(76c67a2) read 117,557 violations at 90% of its first round, against 18,367
+at 70% in the first, and was stopped. From e798767 such a route ends the
+session, the named pins' nets go to ``eco_access_nets.txt``, and make runs
+the stage again, which takes those nets' wires off as well. The second
+attempt (the stage's script run by hand with the file of the first, as the
+make rule does) stopped 5 minutes in with DRT-1231 on three more RESET_B
+pins (``u_segmenter1/length[47]_reg``, ``u_framer1/slot_mask[49]_reg``,
+``u_framer1/slot_mask[228]_reg``). From 9cc78bf every net to an
+asynchronous reset or set pin loses its wires with the edits.

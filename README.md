@@ -124,18 +124,24 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   global route did not clear its overflow in 50 extra rounds, so the added
   cells crowd the route and the change is not taken yet. The
   framer paths have no exact fix yet.
-- The ECO stage (`make flow-eco`) has not finished a run with repair. On
-  route-16 its repair touched 6,488 nets and its route was stopped in round
-  0. On gate-18 it stopped twice on DRT-1010 and once for memory. Its
-  extraction reordered the wires in the session that then wrote the
-  database, which dropped the router's 19,414 min-area patches (5,912 met3
-  islands at sign-off) and, we expect, also made the router read diagonals
-  on untouched nets. Since 005896a it extracts in a session of its own; that
-  version has not yet run with repair. Gate-18's final layout was built with
-  `ECO_REPAIR=0`, which leaves its slew and capacitance violators and its
-  hold misses unrepaired.
-- Design repair does not buffer the SRAM read data pins to their own 27.6 fF
-  limit on the routed layout: 25 dout1 pins are over it at tt and ff.
+- The ECO stage (`make flow-eco`) repairs on extracted parasitics, but every
+  net that it changes carries no parasitics for the rest of the session
+  (EST-0027), so repair_timing's buffer moves fail (RSZ-0075) and it only
+  sizes, and its slack figures are optimistic for the changed nets. Its
+  detailed route stopped on run-20 with DRT-1231 on RESET_B pins of the
+  core reset tree (two, then three more), a second route in the same
+  session read 117,557 violations in round 0, and the stage now ends the
+  session, reroutes the named nets in a new attempt and reroutes every net
+  to an asynchronous reset or set pin with the edits (`runs/run_20.rst`).
+  Before 005896a its extraction reordered the wires in the session that
+  then wrote the database, which dropped the router's 19,414 min-area
+  patches of gate-18 (5,912 met3 islands at sign-off).
+- Design repair on the routed layout finds nets over the slew or load
+  limit that it does not mend, since its Steiner estimate misses the routed
+  wire (a link table row's Q: 171 fF extracted, about 50 fF estimated);
+  the ECO stage puts a buffer beside their drivers (126 nets on gate-18's
+  database, 46 on run-20's), among them SRAM read data pins over their own
+  27.6 fF. Whether that clears them is shown only by the next extraction.
 - Sign-off's `rtl` check failed on gate-18's final netlist in one run and
   passed in the next on the same files, which we did not explain. Yosys had
   widened 34 register arrays and named each flop by its widened row, so that
