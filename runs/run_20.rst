@@ -128,3 +128,31 @@ make rule does) stopped 5 minutes in with DRT-1231 on three more RESET_B
 pins (``u_segmenter1/length[47]_reg``, ``u_framer1/slot_mask[49]_reg``,
 ``u_framer1/slot_mask[228]_reg``). From 9cc78bf every net to an
 asynchronous reset or set pin loses its wires with the edits.
+
+The third attempt (9cc78bf, again the stage's script run by hand with the
+file of the first two, as the make rule does) took the wires off 2,845
+nets: the 2,267 of the edits, 5 from the file and 573 more to asynchronous
+reset or set pins. Its route met no DRT-1231:
+
+.. code-block:: text
+
+   route of the edits, violations after each round
+   41,502  14,511  11,998  4,744  2,259  1,291  871  543  346  273
+       41      17      17      2      2      2    0
+
+   check_antennas: 99 nets; repair_antennas: 433 + 79 + 51 + 30 + 18 diodes,
+   15 jumpers; route again:
+   18,912   6,832   5,609  2,256  1,114    523  305  142   86   67  34  34  0
+   check_antennas: 9 nets
+
+   antenna round: 11 gates buffered, 598 nets routed again (the 11 buffers'
+   nets and, by the new rule, the 573 reset and set nets once more)
+    6,692   1,565   1,103    409    266    244  216  209  201  (and on)
+
+The antenna round's route fell slowly after round 4 and had not ended when
+the working session's landing time came, so the stage was stopped there and
+run-20 has no ECO database, final layout or sign-off yet. Its next run
+starts the stage again from the route stage's database, which is kept.
+Routing the 573 reset and set nets again in the antenna round, which moved
+only 11 buffers, is more than that round needs; whether it slowed the route
+was not measured.

@@ -40,11 +40,19 @@ router's 19,414 min-area patches before it wrote its database; commit
 derated skew against 4.0 and 0.7 ns, our lane report passes at both corners
 (`doc/lane_report.rst`), and the views read back together (`make views`).
 Run-20 (`runs/run_20.rst`), the whole flow from synthesis with clock-19's
-tree and the fixed ECO stage, reached the end of global route without
-overflow and was stopped in round 3 of its detailed route at the end of the
-session; its global-route database is kept for the next session. Release 1.0 is not
-stated, since no layout has yet been built, signed off and released from one
-commit.
+tree, reached the end of global route without overflow, and its detailed
+route ended with zero violations and 32 antenna nets (1 h 48 min on 14
+threads). Its ECO stage, the first to run with repair, read -2.637 ns of
+setup at ss, -0.077 ns of hold at ff and 674 slew or capacitance violators
+on its extraction before repair, and sized the design to an estimated
+-0.352 ns; its route of the edits stopped twice on DRT-1231 before 9cc78bf
+routed them to zero violations, with 9 antenna nets left after its diodes.
+The stage's last round, which buffers those antenna gates, was still
+routing when the session's landing time came, so run-20 has no final layout
+yet and has not been through sign-off; gate-18's figures stand in the
+table.
+Release 1.0 is not stated, since no layout has yet been built, signed off
+and released from one commit.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
