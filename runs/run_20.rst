@@ -156,3 +156,10 @@ starts the stage again from the route stage's database, which is kept.
 Routing the 573 reset and set nets again in the antenna round, which moved
 only 11 buffers, is more than that round needs; whether it slowed the route
 was not measured.
+
+.. figure:: lmux_run20_route.png
+
+   Run-20's route stage database (zero router violations, 32 antenna nets),
+   drawn by ``scripts/layout_picture.py``: the six SRAMs in the middle row,
+   logic shaded by density, the core clock trunk of clock-19 in red, with
+   the link table's rows gathered under their gate quarters at the east end.
