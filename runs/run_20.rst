@@ -147,15 +147,19 @@ reset or set pins. Its route met no DRT-1231:
 
    antenna round: 11 gates buffered, 598 nets routed again (the 11 buffers'
    nets and, by the new rule, the 573 reset and set nets once more)
-    6,692   1,565   1,103    409    266    244  216  209  201  (and on)
+    6,692   1,565   1,103    409    266    244  216  209  201  ...  2  0
+   check_antennas: 2 nets; repair_antennas and a last route:
+    3,320   1,389   1,235  (and on)
 
-The antenna round's route fell slowly after round 4 and had not ended when
-the working session's landing time came, so the stage was stopped there and
-run-20 has no ECO database, final layout or sign-off yet. Its next run
-starts the stage again from the route stage's database, which is kept.
-Routing the 573 reset and set nets again in the antenna round, which moved
-only 11 buffers, is more than that round needs; whether it slowed the route
-was not measured.
+The antenna round's route fell slowly from its fifth round (about two
+minutes a round near 200 violations) and reached zero, leaving 2 antenna
+nets. The last diode repair's route had not ended when the working
+session's landing time came, so the stage was stopped there, and run-20
+has no ECO database, final layout or sign-off yet. Its next run starts the
+stage again from the route stage's database, which is kept. Routing the 573
+reset and set nets again in the antenna round, which moved only 11 buffers,
+is more than that round needs; whether it slowed the route was not
+measured.
 
 .. figure:: lmux_run20_route.png
 

@@ -46,11 +46,10 @@ threads). Its ECO stage, the first to run with repair, read -2.637 ns of
 setup at ss, -0.077 ns of hold at ff and 674 slew or capacitance violators
 on its extraction before repair, and sized the design to an estimated
 -0.352 ns; its route of the edits stopped twice on DRT-1231 before 9cc78bf
-routed them to zero violations, with 9 antenna nets left after its diodes.
-The stage's last round, which buffers those antenna gates, was still
-routing when the session's landing time came, so run-20 has no final layout
-yet and has not been through sign-off; gate-18's figures stand in the
-table.
+routed them to zero violations, with 9 antenna nets left after its diodes
+and 2 after its antenna buffers. Its last diode repair was still routing
+when the session's landing time came, so run-20 has no final layout yet and
+has not been through sign-off; gate-18's figures stand in the table.
 Release 1.0 is not stated, since no layout has yet been built, signed off
 and released from one commit.
 Every open item stands in `signoff/pending`.
