@@ -149,7 +149,7 @@ reset or set pins. Its route met no DRT-1231:
    nets and, by the new rule, the 573 reset and set nets once more)
     6,692   1,565   1,103    409    266    244  216  209  201  ...  2  0
    check_antennas: 2 nets; repair_antennas and a last route:
-    3,320   1,389   1,235  (and on)
+    3,320   1,389   1,235  ...  78  54  54  39  39  (stopped)
 
 The antenna round's route fell slowly from its fifth round (about two
 minutes a round near 200 violations) and reached zero, leaving 2 antenna
