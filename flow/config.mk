@@ -93,6 +93,11 @@ export ECO_DRIVE_BUFFER = sky130_fd_sc_hd__buf_8
 # and this one beside each gate that still breaks the antenna rule after its diodes, so that the
 # long wire ends on the larger input.
 export ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_8
+# 1 runs that antenna round (the buffers, a route of their nets, diodes and one more route); 0 leaves
+# it out. On run-20 the round took 9 antenna nets to 2 and cost two full detailed-route passes of about
+# 35 minutes each on 14 threads, which left no time for a sign-off run in the same session; it is off
+# until the ECO's own routes are faster.
+export ECO_ANTENNA_ROUND = 0
 # The detailed router's result depends on its thread count, which is therefore set here and not by
 # NUM_THREADS. The route and ECO stages take most of the flow's time, and run with 14 of 15 cores.
 export ROUTE_THREADS = 14

@@ -12,7 +12,7 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS)
 STREAM_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 $(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
 $(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DRT_END_ITERATION DIODE_CELL ROUTE_THREADS,groute))
-$(eval $(call stamp,eco,flow/route_extract.tcl flow/route_eco.tcl $(SDC_FILE),REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL ECO_REPAIR ECO_DRIVE_BUFFER ECO_ANTENNA_BUFFER ROUTE_THREADS,route))
+$(eval $(call stamp,eco,flow/route_extract.tcl flow/route_eco.tcl $(SDC_FILE),REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL ECO_REPAIR ECO_DRIVE_BUFFER ECO_ANTENNA_BUFFER ECO_ANTENNA_ROUND ROUTE_THREADS,route))
 $(eval $(call stamp,fill,flow/fill.tcl,FILL_CELLS,eco))
 $(eval $(call stamp,final,flow/final.tcl,FILL_CELLS TAP_CELL,fill))
 $(eval $(call stamp,gds,flow/stream.py $(STREAM_GDS) $(STREAM_TECH),,final))

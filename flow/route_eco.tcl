@@ -355,7 +355,9 @@ if {$antenna_nets > 0} {
     set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
     puts "eco antenna nets after repair: $antenna_nets"
 }
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && !$env(ECO_ANTENNA_ROUND)} {
+    puts "eco: the antenna round is off (ECO_ANTENNA_ROUND = 0), $antenna_nets antenna nets stay"
+} elseif {$antenna_nets > 0} {
     start_edits
     buffer_antenna_pins $reports/antenna_eco.rpt $env(ECO_ANTENNA_BUFFER) eco_antenna
     finish_edits antenna
