@@ -12,7 +12,7 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS)
 STREAM_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 $(eval $(call stamp,groute,flow/route_global.tcl $(SDC_FILE),MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL,cts))
 $(eval $(call stamp,route,flow/route_detail.tcl,GRT_ALLOW_CONGESTION DRT_END_ITERATION DIODE_CELL ROUTE_THREADS,groute))
-$(eval $(call stamp,eco,flow/route_extract.tcl flow/route_eco.tcl $(SDC_FILE),REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL ECO_REPAIR ECO_DRIVE_BUFFER ECO_ANTENNA_BUFFER ECO_ANTENNA_ROUND ROUTE_THREADS,route))
+$(eval $(call stamp,eco,flow/route_extract.tcl flow/route_eco.tcl flow/spef_opens.py $(SDC_FILE),REPAIR_MAX_FANOUT LATE_REPAIR_TNS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ITERATIONS DIODE_CELL ECO_REPAIR ECO_DRIVE_BUFFER ECO_ANTENNA_BUFFER ECO_ANTENNA_ROUND ROUTE_THREADS,route))
 $(eval $(call stamp,fill,flow/fill.tcl,FILL_CELLS,eco))
 $(eval $(call stamp,final,flow/final.tcl,FILL_CELLS TAP_CELL,fill))
 $(eval $(call stamp,gds,flow/stream.py $(STREAM_GDS) $(STREAM_TECH),,final))
@@ -29,8 +29,12 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.sha | $(FLOW_DIR)/6_1_groute.odb
 	$(ROUTE_OPENROAD) flow/route_detail.tcl > $(LOGS)/6_2_route.log 2>&1 || { tail -20 $(LOGS)/6_2_route.log; exit 1; }
 
 # The ECO stage repairs timing and slew on extracted parasitics and routes what it touched.
+# Each extraction's SPEF is checked for nets whose pins the routed wire does not join
+# (flow/spef_opens.py): the route stage's before the ECO starts, and the ECO's own after it, whose
+# database is renamed 6_2_eco-open.odb if it has such a net.
 $(FLOW_DIR)/6_2_eco.odb: $(STAMPS)/eco.sha | $(FLOW_DIR)/6_2_route.odb
 	$(OPENROAD) flow/route_extract.tcl > $(LOGS)/6_2_extract.log 2>&1 || { tail -20 $(LOGS)/6_2_extract.log; exit 1; }
+	$(PYTHON_EXE) flow/spef_opens.py $(FLOW_DIR)/reports/eco_before_ss.spef
 	@rm -f $(FLOW_DIR)/reports/eco_access_nets.txt
 	@for attempt in 1 2 3; do \
 	  echo "$(ROUTE_OPENROAD) flow/route_eco.tcl (attempt $$attempt)"; \
@@ -39,6 +43,9 @@ $(FLOW_DIR)/6_2_eco.odb: $(STAMPS)/eco.sha | $(FLOW_DIR)/6_2_route.odb
 	  grep -q "DRT-1231 on" $(LOGS)/6_2_eco.log || { tail -20 $(LOGS)/6_2_eco.log; exit 1; }; \
 	done; tail -20 $(LOGS)/6_2_eco.log; exit 1
 	@grep -E "^eco" $(LOGS)/6_2_eco.log
+	@if [ $(FLOW_DIR)/reports/eco_after_ss.spef -nt $(FLOW_DIR)/reports/eco_before_ss.spef ]; then \
+	  $(PYTHON_EXE) flow/spef_opens.py $(FLOW_DIR)/reports/eco_after_ss.spef \
+	  || { mv $@ $(FLOW_DIR)/6_2_eco-open.odb; exit 1; }; fi
 
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.sha | $(FLOW_DIR)/6_2_eco.odb
 	$(OPENROAD) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1 || { tail -20 $(LOGS)/6_3_fill.log; exit 1; }

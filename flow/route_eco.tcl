@@ -227,6 +227,21 @@ proc finish_edits {label} {
         }
     }
     puts "eco $label: $resets more nets to asynchronous reset or set pins routed again"
+    # On run-20 the ECO route left 30 of the 32 nets with a wire rule (the core clock's trunk, taps
+    # and gate quarters) open: where it rerouted a piece of such a net next to the edits, the rest of
+    # the old wide wire was cut and not joined again (clock_tap_north_10_net lost its met3 run from
+    # x = 1776.06 to 1824.82 um), while no other net was left open and the route stage, which routes
+    # them from nothing, left none. Every net with a wire rule therefore loses its wires with the
+    # edits and is routed again whole.
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set touched [$net getName] $net
+            incr ruled
+        }
+    }
+    puts "eco $label: $ruled more nets with a wire rule routed again"
 
     foreach net [dict values $touched] {
         set wire [$net getWire]

@@ -36,6 +36,18 @@ done
 scripts/sdc_matches.sh tests/cases/sdc_unmatched.log > "$out/sdc_unmatched.log" 2>&1
 judge tests/cases/sdc_unmatched.log $? "$out/sdc_unmatched.log" "match nothing"
 
+# OPENS IN AN EXTRACTED NETWORK
+# The same file less its cut net must pass, so that the case fails for the cut and not for the format.
+python3 flow/spef_opens.py tests/cases/spef_open.spef > "$out/spef_open.log" 2>&1
+judge tests/cases/spef_open.spef $? "$out/spef_open.log" "nets are open"
+sed '/^\*D_NET \*2 /,/^\*END/d' tests/cases/spef_open.spef > "$out/spef_joined.spef"
+if python3 flow/spef_opens.py "$out/spef_joined.spef" > "$out/spef_joined.log" 2>&1; then
+    echo "case spef_joined: passes as expected"
+else
+    echo "case spef_joined: FAILED on a whole network, see $out/spef_joined.log"
+    failed=1
+fi
+
 # UNCONSTRAINED ENDPOINTS AND UNBOUNDED CROSSINGS
 for case in tests/cases/report_*.sed; do
     name=$(basename "$case" .sed)
