@@ -161,6 +161,172 @@ reset and set nets again in the antenna round, which moved only 11 buffers,
 is more than that round needs; whether it slowed the route was not
 measured.
 
+The fourth run of the stage (8fbc881, ``make flow-gds NUM_THREADS=8`` from
+the kept route database, 14 router threads) has the antenna round switched
+off (``ECO_ANTENNA_ROUND = 0``), since that round's two routes of about 35
+minutes each took 9 antenna nets to 2 and would have left no time for a
+sign-off run in the same session. Without a file of DRT-1231 nets its first
+attempt took the wires off the same 2,845 nets (2,267 of the edits and 578
+to asynchronous reset or set pins, which include the five of the file), and
+its routes repeated the third attempt's counts round by round:
+
+.. code-block:: text
+
+   route of the edits   41,502 ... 2  2  2  0          (17 rounds)
+   check_antennas: 99 nets; 433 + 79 + 51 + 30 + 18 diodes, 15 jumpers
+   route again          18,912 ... 34  34  0           (13 rounds)
+   check_antennas: 9 nets; antenna round off, 9 antenna nets stay
+   eco router violations: 0
+
+   eco after: setup WNS -1.573 ns at ss, hold WNS -0.026 ns at ff,
+              174 slew or capacitance violators at ss    (TNS -70.7 ns)
+
+The stage took 1 h 26 min (20:43 to 22:09), and fill, the final stage and
+the GDS 2 minutes more. The extraction after the stage read setup 1.06 ns
+better than before it and 1.22 ns worse than the repair's own estimate. Its
+worst path now runs from ``u_read_xbar/data_valid[0]`` to
+``u_framer1/input_data[4]`` (-1.573 ns): an ``a21oi_4`` that repair_timing
+sized up takes 2.64 ns into a long wire, and the framer's flop then needs
+0.69 ns of setup for its slow input, which the repair could not see on a
+net without parasitics. Next come the segmenter's ``stage_select`` to
+``length`` paths (-0.96 to -0.90 ns). The link table read (``link_phase``
+to ``read_part``), the worst path before the stage, is no longer among the
+ten worst.
+
+Opens on the clock's wide nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` on the final database ended HANDOFF FAIL: 158 loaded nets of
+the netlist had pins without parasitics in the ss SPEF, the first
+``clock_gate_quarter_north_east_0_net``. Read as a graph of resistors,
+the SPEF that the ECO stage extracted after its route has 30 nets whose
+driver reaches only some of their pins, and the one it extracted from the
+route stage's database before its repair has none (``flow/spef_opens.py``
+on both files):
+
+.. code-block:: text
+
+   eco_before_ss.spef  150,301 nets, 0 with pins not joined to the driver
+   eco_after_ss.spef   150,516 nets, 30 with pins not joined to the driver
+     clock_trunk_root_net          2 of 3 pins not joined
+     clock_tap_north_10_net        5 of 9 pins not joined
+     clock_gate_quarter_north_east_0_net  10 of 11 pins not joined
+     ... 27 more, all trunk, tap or gate quarter nets of the core clock
+
+The 30 nets are all but 2 of the 32 nets with a wire rule (the clock
+trunk's double width). In the DEF of the final layout the gap is a real
+one: ``clock_tap_north_10_net`` had a met3 run at y = 936.70 um from
+x = 1776.06 to 1824.82 um in the route stage's database; after the ECO
+route the part next to the tap is routed anew and ends at x = 1776.98 um,
+and the rest of the run is gone, so five of the tap's eight inverters hang
+on a wire that its driver does not reach. The router reported zero
+violations, since it counts no opens, and ``design_is_routed`` passed,
+since every net has a wire.
+
+So this final layout is open on the core clock, and its timing and clock
+figures, which rest on the broken networks, are not to be trusted. Commit
+e896b9d takes the wires off every net with a wire rule with the edits, so
+that they are routed whole as in the route stage, and the ECO recipe now
+fails (and renames the database ``6_2_eco-open.odb``) if the extraction
+after the stage has such a net; ``flow/spef_opens.py`` also checks the
+route stage's extraction before the stage starts. The check fails on
+``tests/cases/spef_open.spef``, a cut network written by hand, in
+``make test``.
+
+Sign-off of the open layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lmux.toml -D flow=build/flow --record -j 13`` on this
+final layout (8fbc881) started at 22:17. At 23:18, once the ECO stage of
+e896b9d had started its route beside it (14 GB), the kernel killed the
+sign-off's own process for memory (14.4 GB resident), and with it the DRC
+and the checks still running. The run therefore has no verdict and wrote no
+record; ``runs/signoff.csv`` still holds gate-18's figures. The checks that
+had ended:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, bench, coverage, gatesim,
+         rtl, mutants, crossings, placement, power, corners
+   OPEN  antenna     9 nets (gate-18: 36)
+   FAIL  lvs         10 of 11: 30 opens, clock_trunk_root_net in 2 pieces,
+                     clock_tap_south_0_net in 5 pieces, and 28 more
+   FAIL  parasitics  30 of 150,516 loaded nets with no or partial
+                     parasitics at each corner, the same 30 nets
+   OPEN  slack       42 of 45: setup func ss -1.576 ns on 209 of 52,217
+                     endpoints (72.54 ns in all), u_read_xbar/data_valid[0]
+                     to u_framer1/input_data[4]; hold -0.028 ns at ff in
+                     both modes on 4 endpoints (g_row[153] to g_row[95])
+   OPEN  electrical  7 of 19: slew 141 pins at ss, 9 at tt, 6 at ff (worst
+                     u_segmenter2/_11275_/A2 3.64 ns at ss); load 33 pins
+                     at ss, 2 at tt, 1 at ff (worst u_read_xbar/_1248_/Y
+                     311 fF at ss; u_desc1 dout1[18] 31.3 fF at tt)
+   not run: drc, routing, clocks, grid, ir, macros, sdc, constrained,
+            exceptions, goals, record
+
+Sign-off found the same 30 nets as ``flow/spef_opens.py``. The timing and
+electrical figures are read on networks that are open on the core clock and
+stand only as a guide; against gate-18 the slew misses at ss fell from 1,624
+to 141 and the load misses from 235 to 33, the worst setup from -2.298 to
+-1.576 ns and the hold miss from -0.105 to -0.028 ns. Our clock report on
+the same layout read 3.297 ns latest insertion and 1.911 ns derated skew at
+ss (utilization 51.3%), also on the open trunk.
+
+Second ECO run (run-20b, e896b9d)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run-20b is the ECO stage of e896b9d, fill, the final stage and the GDS,
+started at 22:58 from a copy of run-20's route stage database
+(``make flow-gds NUM_THREADS=8`` in a worktree of e896b9d, 14 router
+threads, under ``nice`` beside the sign-off run above). Its repair repeated
+run-20's figure by figure (343 resized, 166 buffers in 308 nets, 46 driver
+buffers, repair_timing to an estimated -0.352 ns, one hold buffer), and
+the 32 nets with a wire rule lost their wires with the edits:
+
+.. code-block:: text
+
+   eco repair: 32 more nets with a wire rule routed again
+   eco repair: 2877 nets routed again
+   route of the edits   41,484  14,021  11,927  5,550  2,945  1,602  752
+                           397     301     198     39     28      7    6
+                             6       6       2      2      2      0
+   check_antennas: 97 nets; after the diodes a route of 16,324 ... 1  0
+   check_antennas: 7 nets; antenna round off, 7 antenna nets stay
+   eco router violations: 0
+   eco after: setup WNS -1.606 ns at ss, hold WNS -0.006 ns at ff,
+              190 slew or capacitance violators at ss    (TNS -80.9 ns)
+   spef_opens: 150,516 nets read, 0 with pins not joined to the driver
+
+The stage ended at 00:33 and the GDS at 00:35. The worst paths are those
+of run-20's open layout (``data_valid[0]`` to ``u_framer1/input_data[4]``
+-1.606 ns, then the segmenter's ``stage_select`` to ``length`` at -1.12
+to -1.09 ns).
+
+Our clock report, on run-20b's final layout and on the route stage's
+database with the route stage's own extraction (``eco_before_ss.spef``):
+
+.. code-block:: text
+
+   figure at ss                       route stage   run-20b final   limit
+   insertion, registers, latest          4.960          5.380        4.0
+   insertion, registers, mean            4.200          4.243
+   insertion, registers, earliest        3.531          3.522
+   insertion, SRAM pins, latest          4.542          4.530        4.0
+   skew, derated, shared path removed    1.296          1.695        0.7
+
+The latest registers are link table rows behind their gate quarters
+(``g_row[311]`` and ``g_row[482]``), the earliest ``free_map[94]``. So
+clock-19's tree, estimated at 4.15 ns and 0.78 ns at global route, misses
+both limits once routed, and routing its wide nets again in the ECO added
+0.42 ns to the latest register. Utilization is 51.3%.
+
+.. figure:: lmux_run20b_final.png
+
+   Run-20b's final layout, drawn by ``scripts/layout_picture.py``
+   (``make flow-layout-picture``): the six SRAMs in the middle row, the logic
+   shaded by density, the core clock trunk in red and the signal pins in
+   green on the die edge.
+
 .. figure:: lmux_run20_route.png
 
    Run-20's route stage database (zero router violations, 32 antenna nets),
