@@ -15,7 +15,11 @@ detailed routing, with fill, the final stage and the GDS by the flow of commit
 b69be9f without the ECO stage's repair (``ECO_REPAIR=0``). It is routed to zero
 violations, but it misses setup at ss by 2.30 ns and the core clock limits, so
 its views serve to try the hand-off path and to start the chip's floorplan,
-not to close the chip's timing.
+not to close the chip's timing. The lane report comes from run-20b's final
+layout (the flow of 7038260 to detailed routing, then the ECO stage to the
+GDS by the flow of commit e896b9d), whose views also read back together; that
+layout misses setup at ss by 1.61 ns on its own extraction and has not been
+through a whole sign-off.
 
 Views
 -----

@@ -173,3 +173,16 @@ threads, a sign-off run and a global route, with 20 to 24 threads asking for
    test: test-signoff passed at 2432 s
    test: test-cases passed at 2968 s
    test: 4 passed, 0 failed in 2968 s
+
+A clean clone of commit 4bdbdd5 (the ECO stage's check for opens, with its
+bad SPEF case in ``make test``) passed with four threads beside run-20b's
+sign-off run with ``--only`` on eleven cores, ``make views`` and our clock
+report:
+
+.. code-block:: text
+
+   test: test-model passed at 0 s
+   test: test-flow passed at 703 s
+   test: test-signoff passed at 1218 s
+   test: test-cases passed at 1501 s
+   test: 4 passed, 0 failed in 1501 s

@@ -1,5 +1,5 @@
 Full flow with the unwidened synthesis and the gate quarters (run-20)
-====================================================================
+=====================================================================
 
 Run-20 is the first layout since route-13 that starts from synthesis in an
 empty build folder. It takes everything that gate-18 and its studies left:
@@ -33,7 +33,8 @@ overflow after the first global route      1 in 1       none
 setup before repair at global route        -4.74 ns     -5.22 ns
 total negative slack before repair         -662 ns      -266 ns
 setup after timing repair                  -0.38 ns     -0.21 ns
-antenna diodes, jumpers                    12,622 1,256 10,399 1,460
+antenna diodes                             12,622       10,399
+antenna jumpers                            1,256        1,460
 setup after the antenna repair             -1.29 ns     -8.22 ns
 setup after the second repair              (none)       -0.98 ns
 setup at the end of the stage              -1.29 ns     -3.90 ns
@@ -319,6 +320,51 @@ The latest registers are link table rows behind their gate quarters
 clock-19's tree, estimated at 4.15 ns and 0.78 ns at global route, misses
 both limits once routed, and routing its wide nets again in the ECO added
 0.42 ns to the latest register. Utilization is 51.3%.
+
+Sign-off of run-20b, in part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/lmux.toml -D flow=build/flow --only
+parasitics,lvs,slack,electrical,antenna,clocks -j 11 --out build/so-r22``
+started at 00:35 on run-20b's final layout, alone apart from our clock
+report, ``make views`` and a CI dry run. A run with ``--only`` is no
+sign-off and writes no record:
+
+.. code-block:: text
+
+   OPEN  antenna     7 nets (run-20: 9, gate-18: 36)
+   PASS  parasitics  3 of 3: every loaded net has parasitics at each corner
+   OPEN  slack       40 of 45: setup func ss -1.605 ns on 276 of 52,221
+                     endpoints (82.7 ns in all); hold -0.003 ns at tt and
+                     -0.005 ns at ff in both modes on one endpoint
+                     (table_row[0] to g_row[240].row_value[5]/SCD)
+   OPEN  electrical  9 of 19: slew 157 pins at ss, 12 at tt, 6 at ff; load
+                     35 pins at ss, 1 at tt (worst u_read_xbar/_1248_/Y
+                     331 fF at ss, 3.47 ns)
+   PASS  lvs         11 of 11 (SRAMs as black boxes), no open or short
+   OPEN  clocks      26 of 28: 14 of 25,255 clock pins over the 150 ps slew
+                     at tt in both modes (worst u_apb_regs/u_status_sync/
+                     stage1[1]_reg/CLK, 325 ps); gate-18: 1 pin
+   SIGNOFF PARTIAL (2 passed; open: antenna, slack, clocks, electrical)
+
+Worst slack by mode and corner, from the check's reports:
+
+.. code-block:: text
+
+              setup ss   setup tt   setup ff   hold ss   hold tt   hold ff
+   func        -1.605     +1.992     +2.060    +0.102    -0.003    -0.005
+   shift       +1.175     +2.124     +2.464    +0.102    -0.003    -0.005
+
+Against gate-18's whole sign-off, the ECO stage took the setup miss at ss
+from -2.298 to -1.605 ns (770 to 276 endpoints), the hold miss from -0.105
+to -0.005 ns, and the slew and load misses at ss from 1,624 and 235 to 157
+and 35. The lane report passes on this layout at both corners (setup
+margins at least 1.758 ns, hold margins at least 0.887 ns, spread at most
+0.040 ns; ``doc/lane_report.rst``), utilization is 51.3%, and ``make views``
+wrote every view and read them back together (HANDOFF PASS, no loaded net
+without parasitics, -1.606 ns worst setup at ss as on the database).
+DRC, routing and the other checks were not run on run-20b. The run took
+1 h 1 min (3,662 s).
 
 .. figure:: lmux_run20b_final.png
 

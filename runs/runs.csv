@@ -47,4 +47,6 @@ clock-19,lmux,12,tree with gate quarters in place of the gate spine on gate-18's
 gate-18-signoff,lmux,12,whole sign-off of gate-18's final layout at 29db870 (--record; -j 8; 3 h 11 min); SIGNOFF FAIL,,25255,,51.3,-2.298,-331.4,1.093,,-0.105,,"5,936 DRC (5,912 m3.6 from the patches dropped by the ECO stage's extraction), 36 antenna nets",gate_18.rst
 run-20,lmux,12,whole flow from synthesis at 7038260 (8 threads) to the end of global route; detailed route on 14 threads at 005896a stopped in round 3,,,,51,-3.90,-82.5,,,,none,"59,410 router violations after round 2 (stopped)",run_20.rst
 rtl-21,lmux,12,rtl-20's restructured RTL on top of 5ab72d2 to global route (2 threads); stopped in the extra rounds of the first global route,,,,,-0.04,,,,,not cleared in 50 extra rounds,not routed,rtl_20.rst
-run-20 eco,lmux,12,"detailed route at 005896a (14 threads, 0 violations, 32 antenna nets); ECO stage of 9cc78bf, third attempt, stopped in its last diode route; setup and hold are the repair's own estimates, optimistic for changed nets",,,,51,-0.352,-7.1,,,+0.027,none,"0 after the ECO route of the edits and after its antenna round; last diode route stopped",run_20.rst
+run-20 eco,lmux,12,"detailed route at 005896a (14 threads, 0 violations, 32 antenna nets); ECO stage of 9cc78bf, third attempt, stopped in its last diode route; setup and hold are the repair's own estimates, optimistic for changed nets",,,,51,-0.352,-7.1,,,+0.027,none,0 after the ECO route of the edits and after its antenna round; last diode route stopped,run_20.rst
+run-20 final,lmux,12,"ECO stage of 8fbc881 (antenna round off) on the route stage database, fill and GDS; 30 clock nets with a wire rule left open; sign-off killed for memory after lvs, parasitics, slack and electrical",,,,51.3,-1.576,-72.54,,,-0.028,none,not run (sign-off killed); lvs 30 opens,run_20.rst
+run-20b,lmux,12,"ECO stage of e896b9d on run-20's route stage database (wide clock nets routed whole), fill and GDS; sign-off --only parasitics,lvs,slack,electrical,antenna,clocks",,,,51.3,-1.605,-82.7,1.175,,-0.005,none,"not run; 0 router violations, 7 antenna nets, no open by flow/spef_opens.py",run_20.rst

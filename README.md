@@ -8,9 +8,9 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Routed layout of gate-18](runs/lmux_gate18.png)
+![Final layout of run-20b](runs/lmux_run20b_final.png)
 
-Gate-18 after the detailed router reached zero violations, drawn by `scripts/layout_picture.py` (as `make flow-layout-picture` does) from the route stage's database, which the final layout keeps unchanged apart from fill. The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered at their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
+Run-20b's final layout (the flow of 7038260 to detailed route, then the ECO stage, fill, the final stage and the GDS of e896b9d), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The outline is fixed (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. Route-13
@@ -23,35 +23,31 @@ was the first layout routed to zero violations, with setup at ss missing by
 more than one such wire, and run gate-18 (`runs/gate_18.rst`) gathers each link
 table row at its clock gate after global placement.
 
-Gate-18 is the layout of this round: the flow of commit 1430de6 through
-detailed routing (zero router violations, 36 antenna nets), then fill, the
-final stage and the GDS by the flow of commit b69be9f with `ECO_REPAIR=0`,
-because the ECO stage has not yet finished a run with repair on it
-(`runs/gate_18.rst`). The whole sign-off of that layout (`signoff run
-signoff/lmux.toml --record -j 8` at commit 29db870) ended SIGNOFF FAIL: 23
-checks pass, routing and DRC fail on 5,912 met3 islands under the minimum
-area (and 24 met1 markers), antennas (36 nets), slack, clocks and electrical
-are open, and the record check failed only on its pending row, since the run
-wrote the record (`runs/signoff.csv`). Setup at ss misses by 2.30 ns (331 ns
-in all) and hold by 0.11 ns at ff; setup passes at tt, ff and in the shift
-mode. The met3 islands come from the ECO stage, whose extraction dropped the
-router's 19,414 min-area patches before it wrote its database; commit
-005896a fixes that. Our clock report reads 5.02 ns insertion and 1.45 ns
-derated skew against 4.0 and 0.7 ns, our lane report passes at both corners
-(`doc/lane_report.rst`), and the views read back together (`make views`).
-Run-20 (`runs/run_20.rst`), the whole flow from synthesis with clock-19's
-tree, reached the end of global route without overflow, and its detailed
-route ended with zero violations and 32 antenna nets (1 h 48 min on 14
-threads). Its ECO stage, the first to run with repair, read -2.637 ns of
-setup at ss, -0.077 ns of hold at ff and 674 slew or capacitance violators
-on its extraction before repair, and sized the design to an estimated
--0.352 ns; its route of the edits stopped twice on DRT-1231 before 9cc78bf
-routed them to zero violations, with 9 antenna nets left after its diodes
-and 2 after its antenna buffers. Its last diode repair was still routing
-when the session's landing time came, so run-20 has no final layout yet and
-has not been through sign-off; gate-18's figures stand in the table.
-Release 1.0 is not stated, since no layout has yet been built, signed off
-and released from one commit.
+Run-20 (`runs/run_20.rst`) is the layout of this round: the whole flow
+from synthesis with clock-19's tree, global route without overflow, and a
+detailed route to zero violations (32 antenna nets). Its first full ECO
+stage (8fbc881) repaired on extracted parasitics and routed the edits to
+zero violations, but left 30 of the 32 core clock nets that carry a wire
+rule open, which the router does not count; sign-off's lvs and parasitics
+checks found the same 30 nets before the kernel killed that sign-off run
+for memory, beside another route. Commit e896b9d routes those nets whole
+with the edits and checks every extraction for opens
+(`flow/spef_opens.py`). Run-20b is that ECO stage on the same route
+database: no open, 7 antenna nets, -1.606 ns of setup at ss and
+-0.006 ns of hold at ff on its own extraction, and 190 slew or load
+misses. Our clock report reads 5.38 ns insertion and 1.70 ns derated skew
+there (4.96 and 1.30 ns on the route stage's database), so clock-19's tree
+misses both limits once routed. The views of run-20b read back together
+(`make views`, HANDOFF PASS), and the lane report passes there. Sign-off
+checks of run-20b with `--only` (no verdict, no record) read -1.605 ns of
+setup at ss on 276 endpoints, hold -0.005 ns at ff on one scan hop, every
+net with parasitics, 7 antenna nets and 157 slew and 35 load misses at ss;
+LVS passes (11 of 11), and 14 of 25,255 clock pins are over the 150 ps
+slew at tt. DRC and routing were not run on it.
+The last whole sign-off is still gate-18's (`runs/gate_18.rst`, SIGNOFF
+FAIL with 23 checks passing), and `runs/signoff.csv` holds its figures.
+Release 1.0 is not stated, since no layout has been built, signed off and
+released from one commit.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -66,24 +62,24 @@ Every open item stands in `signoff/pending`.
 | mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
 | cells after synthesis | at most 250,000 | 133,671 in all, 125,012 logic cells | sign-off size of the gate-18 final layout (synthesis of 1430de6; run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
-| utilization of the final layout | at most 68% | 51.3% | our utilization check on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
-| setup at ss, func | slack at least 0 | -2.298 ns on 770 endpoints, 331.4 ns in all (open); route-16's final layout -4.07 ns | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); route-16 sign-off, e9adcd8 |
-| setup at tt and ff, func; shift at every corner | slack at least 0 | +1.99 ns tt, +2.06 ns ff; shift +1.09 ns ss, +2.09 ns tt, +2.45 ns ff | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
-| hold at every corner, both modes | slack at least 0 | -0.070 ns ss, -0.081 ns tt, -0.105 ns ff in both modes, on one scan hop between link table rows (11 endpoints at ff) (open) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
-| core clock insertion at ss | at most 4.0 ns | 5.02 ns latest, behind the link table's row gates (open); route-16 5.61 ns; clock-19 4.15 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
-| core clock skew at ss | at most 0.7 ns derated | 1.45 ns (open); route-16 1.96 ns; clock-19 0.78 ns at global route, not routed | our clock report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`); `runs/clock_19.rst` |
-| clock pin slew at tt | at most 150 ps | 1 of 25,255 pins over, 582 ps at `u_apb_regs/apb_rst_done_reg/CLK` (open); route-16 195 pins | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); route-16 sign-off, e9adcd8 |
-| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.894 ns, spread at most 0.041 ns at both corners (`doc/lane_report.rst`) | our lane report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
-| lane clock minus data at ss | under 0.5 ns | at most 0.204 ns | our lane report on the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`) |
-| slew, capacitance, fanout | none over their limits | 1,624 pins over the slew limit and 235 over their load at ss, 25 SRAM dout1 pins over their own 27.6 fF at tt and ff (open), unrepaired since the ECO stage has not finished a run with repair | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
-| global route overflow | none | 1 in the gcell at bank 2's top edge, carried to the detailed router, which cleared it | gate-18, 1430de6 |
-| detailed route violations | none | 0 after 12 rounds (2 h 02 min on 8 threads), and 0 again after the stage's antenna repair (48 min) | gate-18, 1430de6 |
-| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes); DRC fails on 5,912 met3 islands under 0.24 um2 (m3.6) and 24 met1 markers, cause and fix in `runs/gate_18.rst`; 36 antenna nets (open) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| utilization of the final layout | at most 68% | 51.3% (gate-18: 51.3%) | our utilization check on the run-20b final layout (e896b9d) |
+| setup at ss, func | slack at least 0 | -1.605 ns on 276 endpoints, 82.7 ns in all (open), worst `u_read_xbar/data_valid[0]` to `u_framer1/input_data[4]`; gate-18 -2.298 ns on 770 endpoints; route-16 -4.07 ns | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +1.99 ns tt, +2.06 ns ff; shift +1.18 ns ss, +2.12 ns tt, +2.46 ns ff | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d) |
+| hold at every corner, both modes | slack at least 0 | +0.102 ns ss; -0.003 ns tt and -0.005 ns ff in both modes on one scan hop (`table_row[0]` to `g_row[240]`/SCD) (open); gate-18 -0.105 ns ff on 11 endpoints | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
+| core clock insertion at ss | at most 4.0 ns | 5.38 ns latest, behind the link table's gate quarters (open); 4.96 ns on run-20's route stage database; gate-18 5.02 ns, route-16 5.61 ns | our clock report on the run-20b final layout (e896b9d) and on run-20's route stage database (7038260 to detailed route); `runs/run_20.rst` |
+| core clock skew at ss | at most 0.7 ns derated | 1.70 ns (open); 1.30 ns on run-20's route stage database; gate-18 1.45 ns, route-16 1.96 ns; clock-19 0.78 ns estimated at global route | our clock report on the run-20b final layout (e896b9d) and on run-20's route stage database; `runs/run_20.rst` |
+| clock pin slew at tt | at most 150 ps | 14 of 25,255 pins over, worst 325 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK` (open); gate-18 1 pin, route-16 195 pins | sign-off `--only` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870); route-16 sign-off, e9adcd8 |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.887 ns, spread at most 0.040 ns at both corners (`doc/lane_report.rst`) | our lane report on the run-20b final layout (e896b9d) |
+| lane clock minus data at ss | under 0.5 ns | at most 0.210 ns | our lane report on the run-20b final layout (e896b9d) |
+| slew, capacitance, fanout | none over their limits | 157 pins over the slew limit and 35 over their load at ss, 12 and 1 at tt, 6 and 0 at ff (open; worst `u_read_xbar/_1248_/Y` 331 fF at ss); gate-18 1,624 and 235 at ss | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
+| global route overflow | none | none | run-20, 7038260 (`runs/run_20.rst`) |
+| detailed route violations | none | 0 after the route stage (1 h 48 min on 14 threads, 32 antenna nets), and 0 after each route of run-20b's ECO stage | run-20, 7038260 to detailed route; run-20b, ECO stage of e896b9d |
+| DRC, LVS, antennas | none | LVS passes (11 of 11, SRAMs as black boxes) and 7 antenna nets (open) on run-20b; DRC not run on run-20b; gate-18: DRC fails on 5,912 met3 islands under 0.24 um2 (m3.6) and 24 met1 markers (cause and fix in `runs/gate_18.rst`), 36 antenna nets | sign-off `--only` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
 | static IR drop | at most 3% per rail | 0.061% (1.1 mV) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
 | power at tt with the workload's activity | | 243.7 mW (clock 51.5 mW, SRAMs 73.0 mW, estimated from their typical view) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
 | RTL match of the final netlist | sign-off | passes (6 of 6) in this run and the one before; an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); `runs/gate_18.rst` |
 | gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 23 checks pass (lock, design, size, structure, equiv, coverage, bench, grid, gatesim, mutants, placement, crossings, rtl, lvs, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, goals); SIGNOFF FAIL | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
-| CI wall time | about 20 minutes | 28 min 47 s with six threads, beside two ECO runs and a sign-off run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4b9ad11 and 503831a (`runs/ci_time.rst`) |
+| CI wall time | about 20 minutes | 25 min 1 s (1,501 s) with four threads, beside a sign-off run with `--only` on eleven cores; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4bdbdd5 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
 
@@ -134,7 +130,10 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
 - The ECO stage (`make flow-eco`) repairs on extracted parasitics, but every
   net that it changes carries no parasitics for the rest of the session
   (EST-0027), so repair_timing's buffer moves fail (RSZ-0075) and it only
-  sizes, and its slack figures are optimistic for the changed nets. Its
+  sizes, and its slack figures are optimistic for the changed nets: on
+  run-20b it estimated -0.352 ns, and the extraction after the route read
+  -1.606 ns (an `a21oi_4` that it sized up takes 2.64 ns into a long
+  wire). Its
   detailed route stopped on run-20 with DRT-1231 on RESET_B pins of the
   core reset tree (two, then three more), a second route in the same
   session read 117,557 violations in round 0, and the stage now ends the
@@ -155,14 +154,27 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   names paired different bits. Synthesis now keeps the arrays unwidened, and
   its netlist passes `rtl` with every register proved on the first reading,
   but it has not been through the back end.
-- The core clock has missed its limits in four trees: route-16's H-tree
+- The core clock has missed its limits in five trees: route-16's H-tree
   (5.61 ns, 1.96 ns routed), clock-17 (5.54 ns, 2.00 ns at global route),
-  gate-18 with the rows at their gates (5.02 ns, 1.45 ns routed) and clock-19
-  with gate quarters in place of the gate spine (4.15 ns, 0.78 ns at global
-  route, not routed; `runs/clock_19.rst`). Every sink sees about 6.4 mm of
-  trunk from the west pin, so we expect a routed insertion near 4.2 to 4.3 ns
-  with clock-19. The limits stay open in `signoff/pending` with gate-18's
-  figures.
+  gate-18 with the rows at their gates (5.02 ns, 1.45 ns routed), and
+  clock-19 with gate quarters in place of the gate spine, estimated at
+  4.15 ns and 0.78 ns at global route (`runs/clock_19.rst`) but 4.96 ns and
+  1.30 ns on run-20's routed database and 5.38 ns and 1.70 ns after
+  run-20b's ECO routed its wide nets again (`runs/run_20.rst`). Every sink
+  sees about 6.4 mm of trunk from the west pin, and the link table rows
+  behind their gate quarters are the latest registers. The limits stay open
+  in `signoff/pending`.
+- The ECO stage's detailed route left 30 of the 32 clock nets with a wire
+  rule open on run-20 (a piece next to the edits routed anew, the rest of
+  the old wide wire gone), with zero router violations and
+  `design_is_routed` passing. The stage now takes those nets' wires off
+  with the edits, which cost run-20b 0.42 ns of clock insertion, and
+  `flow/spef_opens.py` fails the stage on any open in its extraction. The
+  route stage, which routes the wide nets from nothing, left none on
+  run-20; it is checked only by the same script at the start of the ECO
+  stage.
+- A whole sign-off run holds about 14 GB in its own process. Beside a
+  14 GB ECO route the kernel killed it (run-20), so a sign-off runs alone.
 - Antenna repair after global route puts diodes on long single wires that
   design repair left between a repeater and a few gates (450 to 1,900 um,
   up to 55 diodes on one net), which a diode cannot mend; a long-wire limit
