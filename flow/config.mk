@@ -98,8 +98,11 @@ export ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_8
 # 35 minutes each on 14 threads, which left no time for a sign-off run in the same session; it is off
 # until the ECO's own routes are faster.
 export ECO_ANTENNA_ROUND = 0
-# The ECO's repair_design buffers wires longer than this (um) by the placement estimate.
-export ECO_MAX_WIRE_LENGTH = 1000
+# The ECO's repair_design buffers wires longer than this (um) by the placement estimate. It is the
+# best repeater distance that repair_design gives for rc.tcl's scaled wire (RSZ-0065: 2,588 um). At
+# 1000 um, run-21's second round buffered 243 long wires with 309 buffers, its estimate went from
+# -1.606 to -1.884 ns, and the route of its edits took 28 rounds (2 h 16 min).
+export ECO_MAX_WIRE_LENGTH = 2600
 # ECO rounds, 1 or 2. The second round repairs on the first round's own extraction, since the first
 # round estimates the nets that it creates or changes, and its routed result reads worse (run-20b:
 # -0.366 ns estimated, -1.606 ns extracted).

@@ -16,7 +16,17 @@ foreach macro $env(SRAM_MACROS) {
     read_liberty -corner ff $env(FLOW_DIR)/views/$macro.lib
 }
 set eco $env(ECO_NAME)
-read_db $env(FLOW_DIR)/$env(ECO_INPUT)
+# The round writes 6_2_NAME-edits.odb once the route of its edits has no violation, ahead of the
+# antenna step. ECO_FROM_EDITS = 1 starts the round from that database at the antenna step, for a
+# round whose antenna route was stopped (run-21 lost a route of its edits with zero violations so);
+# make runs the whole round without it.
+set from_edits [expr {[info exists env(ECO_FROM_EDITS)] && $env(ECO_FROM_EDITS) eq "1"}]
+if {$from_edits} {
+    puts "eco: the round starts from $env(FLOW_DIR)/6_2_$eco-edits.odb at the antenna step (ECO_FROM_EDITS = 1)"
+    read_db $env(FLOW_DIR)/6_2_$eco-edits.odb
+} else {
+    read_db $env(FLOW_DIR)/$env(ECO_INPUT)
+}
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 # A new net is estimated from placement with rc.tcl's signal wire, which is scaled to the extracted wire.
@@ -120,20 +130,24 @@ proc figures {label} {
 # net, and the resizer estimates from placement each net that it changes.
 estimate_parasitics -placement
 read_parasitics $env(ECO_SPEF)
-lassign [figures before] setup hold electrical
-report_tns -max
-report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/${eco}_setup_before.rpt
-report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/${eco}_hold_before.rpt
+if {$from_edits} {
+    puts "eco: repair and the route of the edits are taken from the edits database"
+} else {
+    lassign [figures before] setup hold electrical
+    report_tns -max
+    report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/${eco}_setup_before.rpt
+    report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/${eco}_hold_before.rpt
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-    puts "eco: nothing to repair"
-    write_db $env(FLOW_DIR)/6_2_$eco.odb
-    exit
-}
-if {!$env(ECO_REPAIR)} {
-    puts "eco: repair is off (ECO_REPAIR = 0), the database passes unchanged"
-    write_db $env(FLOW_DIR)/6_2_$eco.odb
-    exit
+    if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+        puts "eco: nothing to repair"
+        write_db $env(FLOW_DIR)/6_2_$eco.odb
+        exit
+    }
+    if {!$env(ECO_REPAIR)} {
+        puts "eco: repair is off (ECO_REPAIR = 0), the database passes unchanged"
+        write_db $env(FLOW_DIR)/6_2_$eco.odb
+        exit
+    }
 }
 
 # REPAIR
@@ -360,27 +374,34 @@ proc buffer_antenna_pins {file cell prefix} {
     return $count
 }
 
-start_edits
-set test_controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_controls
-# Long wires are buffered too (ECO_MAX_WIRE_LENGTH): on run-20b's extraction a buf_16 in u_segmenter2
-# drove a 0.64 pF net to six loads in a box of 487 by 506 um, whose wire alone took 1.77 ns, on 78
-# of the 274 failing paths; by the scaled wire of rc.tcl repair_design puts the best repeater distance
-# at 2.6 mm (RSZ-0065), and beyond 4 mm by the unscaled one.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $env(ECO_MAX_WIRE_LENGTH)
-report_check_types -max_slew -max_capacitance -violators -corner ss > $reports/${eco}_electrical_design.rpt
-buffer_drivers $reports/${eco}_electrical_design.rpt $env(ECO_DRIVE_BUFFER) ${eco}_drive
-set_case_analysis 0 $test_controls
-# With every net estimated, removing a buffer stops the session in the incremental global route
-# (GRT-0703) and buffering does too (RSZ-0074, a tree from global routes that misses a pin), so the
-# setup repair sizes cells and swaps pins only; hold repair still inserts its delay buffers.
-repair_timing -setup -hold -sequence "sizeup,swap" -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
-    -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
-finish_edits repair
+if {!$from_edits} {
+    start_edits
+    set test_controls [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_controls
+    # Long wires are buffered too (ECO_MAX_WIRE_LENGTH): on run-20b's extraction a buf_16 in u_segmenter2
+    # drove a 0.64 pF net to six loads in a box of 487 by 506 um, whose wire alone took 1.77 ns, on 78
+    # of the 274 failing paths; by the scaled wire of rc.tcl repair_design puts the best repeater distance
+    # at 2.6 mm (RSZ-0065), and beyond 4 mm by the unscaled one.
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $env(ECO_MAX_WIRE_LENGTH)
+    report_check_types -max_slew -max_capacitance -violators -corner ss > $reports/${eco}_electrical_design.rpt
+    buffer_drivers $reports/${eco}_electrical_design.rpt $env(ECO_DRIVE_BUFFER) ${eco}_drive
+    set_case_analysis 0 $test_controls
+    # With every net estimated, removing a buffer stops the session in the incremental global route
+    # (GRT-0703) and buffering does too (RSZ-0074, a tree from global routes that misses a pin), so the
+    # setup repair sizes cells and swaps pins only; hold repair still inserts its delay buffers.
+    repair_timing -setup -hold -sequence "sizeup,swap" -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
+        -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+    finish_edits repair
+    if {[drt::detailed_route_num_drvs] == 0} {
+        write_db $env(FLOW_DIR)/6_2_$eco-edits.odb
+        puts "eco: the route of the edits has no violation, written to 6_2_$eco-edits.odb"
+    }
+}
 
 # ANTENNAS
 # New nets are checked, and repaired with one more pass of the router if they break the rule.
 set antenna_nets [check_antennas -report_file $reports/antenna_${eco}.rpt]
+set first_antenna_nets $antenna_nets
 puts "eco antenna nets: $antenna_nets"
 if {$antenna_nets > 0} {
     repair_antennas $env(DIODE_CELL) -iterations 5 -ratio_margin 30
@@ -406,7 +427,13 @@ if {$antenna_nets > 0 && !$env(ECO_ANTENNA_ROUND)} {
     }
 }
 
-set violations [drt::detailed_route_num_drvs]
+# A round from the edits database with no antenna net runs no route of its own; its database is the
+# edits database, which had no violation.
+if {$from_edits && $antenna_nets == 0 && $first_antenna_nets == 0} {
+    set violations 0
+} else {
+    set violations [drt::detailed_route_num_drvs]
+}
 puts "eco router violations: $violations"
 if {$violations > 0} {
     write_db $env(FLOW_DIR)/6_2_$eco-failed.odb

@@ -194,11 +194,19 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   stage.
 - A whole sign-off run holds about 14 GB in its own process. Beside a
   14 GB ECO route the kernel killed it (run-20), so a sign-off runs alone.
-- The ECO stage writes its database only after its antenna repair and the
+- The ECO stage's database comes only after its antenna repair and the
   route after the diodes. On run-21 the second round's route of the edits
   took 2 h 16 min (run-20b's first round: 31 minutes), its repair_antennas
   put in 828 diodes, and the route after them is slow too, so a stop in
-  that route loses the whole round.
+  that route lost the whole round. Since this was found, a round also
+  writes `6_2_NAME-edits.odb` once the route of its edits has no violation,
+  and `ECO_FROM_EDITS=1` starts the round again from it at the antenna step.
+  That path has not been run yet.
+- The antenna repairs after detailed routing (route stage and ECO) run
+  repair_antennas with five iterations, for which the tool warns that it
+  should run one when it works from detailed routes (GRT-0121). On run-21
+  its five iterations put 828 diodes on 129 nets (516, 168, 110, 33, 1).
+  Whether one iteration leaves more antenna nets has not been tried.
 - The ECO's setup repair only sizes and swaps pins, and its long-wire
   buffering by repair_design takes no account of timing: on run-21 that
   buffering first took the estimate from -1.606 to -1.884 ns.
