@@ -52,3 +52,5 @@ run-20 final,lmux,12,"ECO stage of 8fbc881 (antenna round off) on the route stag
 run-20b,lmux,12,"ECO stage of e896b9d on run-20's route stage database (wide clock nets routed whole), fill and GDS; sign-off --only parasitics,lvs,slack,electrical,antenna,clocks",,,,51.3,-1.605,-82.7,1.175,,-0.005,none,"0 at sign-off (drc: 236 KLayout rules; routing: 0 violations, opens and shorts); 7 antenna nets",run_20.rst
 run-21,lmux,12,"second ECO round of e792261 on run-20b's ECO database, run by the stage's script; setup is the repair's estimate (-1.884 ns after repair_design, -1.000 ns after sizing); its diode route had not ended at stop, so no database was written",,,,,-1.000,-77.4,,,,none,"0 after the route of the edits (28 rounds, 2 h 16 min); diode route not ended",run_21.rst
 run-22,lmux,12,"make signoff of 3a5af44 from an empty build folder, through the global-route stage; route stage stopped (memory guard, then by hand)",,,,52,-1.96,-7.05,,,,none (27 after the first global route),not routed,run_21.rst
+run-22 route,lmux,12,"route stage of df5428b (14 threads, 1 h 19 min) on run-22's global-route database",,,,52,,,,,,none,"0 violations, 23 antenna nets",run_22.rst
+run-22 final,lmux,12,"make signoff of ae086b1 from the route stage: two ECO rounds, fill, GDS; whole sign-off --record -j 14 (SIGNOFF OPEN, 25 passed; open antenna, slack, clocks, electrical)",,25255,,51.8,-0.717,-14.51,,,+0.014,none,"0 at sign-off (drc and routing pass); 4 antenna nets",run_22.rst

@@ -8,9 +8,9 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Final layout of run-20b](runs/lmux_run20b_final.png)
+![Final layout of run-22](runs/lmux_run22_final.png)
 
-Run-20b's final layout (the flow of 7038260 to detailed route, then the ECO stage, fill, the final stage and the GDS of e896b9d), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
+Run-22's final layout (`make signoff` of ae086b1 from an empty build folder; `runs/run_22.rst`), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The outline is fixed (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. Route-13
@@ -55,14 +55,22 @@ and 3a5af44 scales the signal wire estimate in every stage. Run-21, that
 second round on run-20b's database, routed its edits to zero violations
 in 2 h 16 min but had not ended its route after the antenna diodes when
 it was stopped, so it left no layout; its repair estimated -1.000 ns.
-Run-22, `make signoff` of
-3a5af44 from an empty build folder, ended its global-route stage at
--1.96 ns with -7.05 ns in all (run-20: -3.90 and -82.5 ns) and was stopped
-in its route stage; it is the closing run to be resumed.
-The last whole sign-off is still gate-18's (`runs/gate_18.rst`, SIGNOFF
-FAIL with 23 checks passing), and `runs/signoff.csv` holds its figures.
-Release 1.0 is not stated, since no layout has been built, signed off and
-released from one commit.
+Run-22 (`runs/run_22.rst`) is `make signoff` from an empty build folder:
+its stages through global route at 3a5af44, the route stage at df5428b,
+and two ECO rounds, fill, GDS, the whole sign-off with `--record` and our
+checks at ae086b1 (none of these commits changes an earlier stage). Its
+whole sign-off reads SIGNOFF OPEN, not signed off: 25 checks pass (DRC,
+routing, LVS, parasitics, IR drop, crossings, bench, gate simulation and
+the rest), and four are open: setup at ss -0.717 ns on 71 endpoints with
+recovery -0.547 ns on two reset endpoints (hold passes everywhere), 2 slew
+pins at ss, 4 antenna nets, and 14 clock pins over 150 ps at tt on the APB
+clock's tree. `runs/signoff.csv` holds its figures. Our clock report fails
+at 4.339 ns insertion and 1.009 ns derated skew; the lane report,
+utilization (51.8%), scan shift and four-state checks pass. Its worst path
+is a chain of 21 buffers that the global-route stage's repair laid on an
+SRAM read pin whose register sits 25 um away; why is not yet found.
+Release 1.0 is not stated: the views (`make views`) and the lane report
+document have not been built from run-22's database.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -77,23 +85,23 @@ Every open item stands in `signoff/pending`.
 | mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
 | cells after synthesis | at most 250,000 | 133,671 in all, 125,012 logic cells | sign-off size of the gate-18 final layout (synthesis of 1430de6; run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
-| utilization of the final layout | at most 68% | 51.3% (gate-18: 51.3%) | our utilization check on the run-20b final layout (e896b9d) |
-| setup at ss, func | slack at least 0 | -1.605 ns on 276 endpoints, 82.7 ns in all (open), worst `u_read_xbar/data_valid[0]` to `u_framer1/input_data[4]`; gate-18 -2.298 ns on 770 endpoints; route-16 -4.07 ns | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
+| utilization of the final layout | at most 68% | 51.8% (run-20b 51.3%) | our utilization check on the run-22 final layout (ae086b1) |
+| setup at ss, func | slack at least 0 | -0.717 ns on 71 of 52,105 endpoints, 14.51 ns in all (open), worst `u_bank3/u_macro/dout1[4]` to `u_read_xbar/data_word[100]`; recovery -0.547 ns on 2 core reset endpoints (open); run-20b -1.605 ns; gate-18 -2.298 ns | whole sign-off of the run-22 final layout (ae086b1, `--record`); run-20b sign-off `--only` (e896b9d); gate-18 whole sign-off (29db870) |
 | setup at tt and ff, func; shift at every corner | slack at least 0 | +1.99 ns tt, +2.06 ns ff; shift +1.18 ns ss, +2.12 ns tt, +2.46 ns ff | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d) |
-| hold at every corner, both modes | slack at least 0 | +0.102 ns ss; -0.003 ns tt and -0.005 ns ff in both modes on one scan hop (`table_row[0]` to `g_row[240]`/SCD) (open); gate-18 -0.105 ns ff on 11 endpoints | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
-| core clock insertion at ss | at most 4.0 ns | 5.38 ns latest, behind the link table's gate quarters (open); 4.96 ns on run-20's route stage database; gate-18 5.02 ns, route-16 5.61 ns | our clock report on the run-20b final layout (e896b9d) and on run-20's route stage database (7038260 to detailed route); `runs/run_20.rst` |
-| core clock skew at ss | at most 0.7 ns derated | 1.70 ns (open); 1.30 ns on run-20's route stage database; gate-18 1.45 ns, route-16 1.96 ns; clock-19 0.78 ns estimated at global route | our clock report on the run-20b final layout (e896b9d) and on run-20's route stage database; `runs/run_20.rst` |
-| clock pin slew at tt | at most 150 ps | 14 of 25,255 pins over, worst 325 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK` (open); gate-18 1 pin, route-16 195 pins | sign-off `--only` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870); route-16 sign-off, e9adcd8 |
-| lane capture window, spread | met at both corners, spread at most 0.6 ns | margins at least 0.887 ns, spread at most 0.040 ns at both corners (`doc/lane_report.rst`) | our lane report on the run-20b final layout (e896b9d) |
-| lane clock minus data at ss | under 0.5 ns | at most 0.210 ns | our lane report on the run-20b final layout (e896b9d) |
-| slew, capacitance, fanout | none over their limits | 157 pins over the slew limit and 35 over their load at ss, 12 and 1 at tt, 6 and 0 at ff (open; worst `u_read_xbar/_1248_/Y` 331 fF at ss); gate-18 1,624 and 235 at ss | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d); gate-18 whole sign-off (29db870) |
+| hold at every corner, both modes | slack at least 0 | passes at every corner in both modes (worst +0.014 ns); run-20b -0.005 ns ff; gate-18 -0.105 ns ff | whole sign-off of the run-22 final layout (ae086b1) |
+| core clock insertion at ss | at most 4.0 ns | 4.339 ns latest (open), 3.966 ns after the tree; run-20b 5.38 ns, gate-18 5.02 ns, route-16 5.61 ns | our clock report on the run-22 final layout and 5_cts (ae086b1); `runs/run_22.rst` |
+| core clock skew at ss | at most 0.7 ns derated | 1.009 ns (open), 0.733 ns after the tree; run-20b 1.70 ns, gate-18 1.45 ns, route-16 1.96 ns | our clock report on the run-22 final layout and 5_cts (ae086b1) |
+| clock pin slew at tt | at most 150 ps | 14 of 25,255 pins over, worst 332 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK` (open); run-20b the same 14 pins; gate-18 1 pin | whole sign-off of the run-22 final layout (ae086b1) |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | setup margins at least 1.771 ns, hold at least 0.884 ns, spread at most 0.030 ns at both corners (printed by make signoff; `doc/lane_report.rst` still holds run-20b's) | our lane report on the run-22 final layout (ae086b1) |
+| lane clock minus data at ss | under 0.5 ns | at most 0.212 ns | our lane report on the run-22 final layout (ae086b1) |
+| slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (1.535 ns against 1.5 ns), no load miss (open); run-20b 157 slew and 35 load at ss | whole sign-off of the run-22 final layout (ae086b1) |
 | global route overflow | none | none | run-20, 7038260 (`runs/run_20.rst`) |
-| detailed route violations | none | 0 after the route stage (1 h 48 min on 14 threads, 32 antenna nets), and 0 after each route of run-20b's ECO stage; sign-off's routing check passes on run-20b (0 violations, opens and shorts in 150,716 signal nets) | run-20, 7038260 to detailed route; run-20b, ECO stage of e896b9d; sign-off `--only drc,routing` of the run-20b final layout |
-| DRC, LVS, antennas | none | DRC passes on run-20b (236 KLayout rules, 0 markers; the GDS holds every shape and cell of the database), LVS passes (11 of 11, SRAMs as black boxes), 7 antenna nets (open); gate-18: DRC failed on 5,912 met3 islands under 0.24 um2 (m3.6) and 24 met1 markers (cause and fix in `runs/gate_18.rst`), 36 antenna nets | sign-off `--only drc,routing` (run of 1ef8ab0) and `--only parasitics,lvs,slack,electrical,antenna,clocks` (run of e896b9d) of the run-20b final layout; gate-18 whole sign-off (29db870) |
-| static IR drop | at most 3% per rail | 0.061% (1.1 mV) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
-| power at tt with the workload's activity | | 243.7 mW (clock 51.5 mW, SRAMs 73.0 mW, estimated from their typical view) | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| detailed route violations | none | 0 after the route stage (1 h 19 min on 14 threads, 23 antenna nets) and after each ECO route; sign-off's routing check passes | run-22 (df5428b route stage, ae086b1 ECO rounds); whole sign-off of the run-22 final layout |
+| DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), 4 antenna nets (open); run-20b 7 antenna nets; gate-18 5,936 DRC markers, 36 antenna nets | whole sign-off of the run-22 final layout (ae086b1) |
+| static IR drop | at most 3% per rail | 0.05% on VDD (0.99 mV worst); gate-18 0.061% | whole sign-off of the run-22 final layout (ae086b1) |
+| power at tt with the workload's activity | | 243.0 mW (SRAMs estimated from their typical view); gate-18 243.7 mW | whole sign-off of the run-22 final layout (ae086b1; `runs/signoff.csv`); gate-18 whole sign-off (29db870) |
 | RTL match of the final netlist | sign-off | passes (6 of 6) in this run and the one before; an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); `runs/gate_18.rst` |
-| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 23 checks pass (lock, design, size, structure, equiv, coverage, bench, grid, gatesim, mutants, placement, crossings, rtl, lvs, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, goals); SIGNOFF FAIL | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870) |
+| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 25 checks pass (lock, design, size, structure, bench, equiv, coverage, gatesim, mutants, rtl, placement, crossings, grid, lvs, parasitics, corners, macros, power, drc, exceptions, constrained, sdc, ir, routing, goals); SIGNOFF OPEN, not signed off (antenna, slack, clocks, electrical) | whole sign-off of the run-22 final layout (ae086b1, `--record`) |
 | CI wall time | about 20 minutes | 28 min 14 s (1,694 s) with four threads, beside an ECO route on 14 threads, a global-route stage and a sign-off DRC run; 25 min 1 s on 4bdbdd5 beside a sign-off run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 3a5af44, 4bdbdd5 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
