@@ -107,6 +107,18 @@ export ECO_MAX_WIRE_LENGTH = 2600
 # round estimates the nets that it creates or changes, and its routed result reads worse (run-20b:
 # -0.366 ns estimated, -1.606 ns extracted).
 export ECO_ROUNDS = 2
+# The ECO removes detour chains (flow/eco_fixes.tcl): buffer strings whose loads lie within
+# ECO_DETOUR_DIRECT um of their driver and whose path is over ECO_DETOUR_RATIO times that and
+# ECO_DETOUR_EXCESS um longer. On run-22's final layout these limits found 35 chains with 203 buffers,
+# 30 of them on SRAM read data into u_read_xbar, the worst 21 buffers and 2,317 um for 17 um.
+export ECO_DETOUR_DIRECT = 200
+export ECO_DETOUR_RATIO = 3
+export ECO_DETOUR_EXCESS = 300
+# A register clock pin over this slew at ss (ns) is taken as over sign-off's 150 ps at tt (run-22:
+# ss read 1.57 to 1.60 times tt on clock pins; 0.22 ns at ss is about 138 ps at tt). Its net's driver
+# is sized up, or its loads beyond ECO_CLOCK_SPLIT um get a clkbuf_16 beside the driver.
+export ECO_CLOCK_SLEW_SS = 0.22
+export ECO_CLOCK_SPLIT = 300
 # The detailed router's result depends on its thread count, which is therefore set here and not by
 # NUM_THREADS. The route and ECO stages take most of the flow's time, and run with 14 of 15 cores.
 export ROUTE_THREADS = 14

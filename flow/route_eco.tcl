@@ -150,6 +150,10 @@ if {$from_edits} {
     }
 }
 
+# Detour chains, clock pin slew and reset recovery (flow/eco_fixes.tcl).
+source $env(FLOW_SOURCE)/eco_fixes.tcl
+set detour_nets {}
+
 # REPAIR
 # The bars of the earlier repairs, so that flops and clock gates keep their size. Every instance's
 # master and place are kept first, so that the nets of new, resized and moved cells are known.
@@ -224,6 +228,12 @@ proc finish_edits {label} {
         }
     }
     puts "eco $label: $merged nets changed their pins without a changed cell"
+    # The nets that took the loads of a removed detour chain.
+    foreach name $::detour_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
+    puts "eco $label: [llength $::detour_nets] nets merged by removed detour chains routed again"
     # Nets on which an earlier attempt of this stage stopped with DRT-1231 (see route_edits).
     set access 0
     if {[file exists $reports/${eco}_access_nets.txt]} {
@@ -375,7 +385,11 @@ proc buffer_antenna_pins {file cell prefix} {
 }
 
 if {!$from_edits} {
+    # Detour chains are removed ahead of the edits' incremental global route (see eco_fixes.tcl).
+    set detour_nets [remove_detour_chains $block $env(ECO_DETOUR_DIRECT) $env(ECO_DETOUR_RATIO) \
+        $env(ECO_DETOUR_EXCESS) $reports/${eco}_detour_chains.rpt]
     start_edits
+    detour_touch $block $detour_nets
     set test_controls [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_controls
     # Long wires are buffered too (ECO_MAX_WIRE_LENGTH): on run-20b's extraction a buf_16 in u_segmenter2
@@ -385,12 +399,14 @@ if {!$from_edits} {
     repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $env(ECO_MAX_WIRE_LENGTH)
     report_check_types -max_slew -max_capacitance -violators -corner ss > $reports/${eco}_electrical_design.rpt
     buffer_drivers $reports/${eco}_electrical_design.rpt $env(ECO_DRIVE_BUFFER) ${eco}_drive
+    repair_clock_pins $block $env(ECO_CLOCK_SLEW_SS) $env(ECO_CLOCK_SPLIT) ${eco}_clock
     set_case_analysis 0 $test_controls
     # With every net estimated, removing a buffer stops the session in the incremental global route
     # (GRT-0703) and buffering does too (RSZ-0074, a tree from global routes that misses a pin), so the
     # setup repair sizes cells and swaps pins only; hold repair still inserts its delay buffers.
     repair_timing -setup -hold -sequence "sizeup,swap" -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
         -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+    repair_recovery 50
     finish_edits repair
     if {[drt::detailed_route_num_drvs] == 0} {
         write_db $env(FLOW_DIR)/6_2_$eco-edits.odb
