@@ -8,9 +8,9 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Final layout of run-22](runs/lmux_run22_final.png)
+![Final layout of run-24](runs/lmux_run24_final.png)
 
-Run-22's final layout (`make signoff` of ae086b1 from an empty build folder; `runs/run_22.rst`), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
+Run-24's final layout (`make signoff` of 4e44cb9 on run-22's route stage database; `runs/run_24.rst`), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The outline is fixed (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. Route-13
@@ -68,9 +68,31 @@ clock's tree. `runs/signoff.csv` holds its figures. Our clock report fails
 at 4.339 ns insertion and 1.009 ns derated skew; the lane report,
 utilization (51.8%), scan shift and four-state checks pass. Its worst path
 is a chain of 21 buffers that the global-route stage's repair laid on an
-SRAM read pin whose register sits 25 um away; why is not yet found.
-Release 1.0 is not stated: the views (`make views`) and the lane report
-document have not been built from run-22's database.
+SRAM read pin whose register sits 25 um away.
+
+Run-24 (`runs/run_24.rst`) found that chain's cause: the global-route
+stage's repair_design buffers SRAM read nets, whose pins allow only
+27.6 fF, along global routes that go round the congested macro edge.
+Commit 4e44cb9 has each ECO round remove such detour chains (33 chains with
+195 buffers in the first round, 2 with 8 in the second), size up or split
+the drivers of register clock pins over 0.22 ns at ss, and size up the
+buffers of failing reset recovery paths. Run-24 is `make signoff` of
+4e44cb9 with run-22's stages through the route stage kept by make's
+content stamps. Its whole sign-off printed SIGNOFF FAIL only because the
+clocks check now passes every item and its pending row had to go (this
+record removes it); the rest is open: setup at ss -0.699 ns on 26
+endpoints (6.57 ns in all), worst the buffer manager's total occupancy sum;
+recovery -0.207 ns on two reset endpoints; hold in the shift mode
+-0.062 ns at tt and -0.055 ns at ff on one scan input, which the ECO's
+split of an APB clock net caused; the same 2 slew pins at 1.528 ns; and
+1 antenna net. 25 checks pass, DRC, LVS, routing and IR drop among them,
+and `runs/signoff.csv` holds its figures. Our clock report fails at
+4.346 ns insertion (4.173 ns at the SRAM clock pins) and 1.013 ns derated
+skew; the lane report, utilization (51.8%), scan shift and four-state
+checks pass. The views (`make views`, HANDOFF PASS) and the lane report
+document (`doc/lane_report.rst`) come from run-24's database. Release 1.0
+is not stated: the block is not signed off, and `--release` has not been
+run.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -85,24 +107,24 @@ Every open item stands in `signoff/pending`.
 | mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
 | cells after synthesis | at most 250,000 | 133,671 in all, 125,012 logic cells | sign-off size of the gate-18 final layout (synthesis of 1430de6; run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
-| utilization of the final layout | at most 68% | 51.8% (run-20b 51.3%) | our utilization check on the run-22 final layout (ae086b1) |
-| setup at ss, func | slack at least 0 | -0.717 ns on 71 of 52,105 endpoints, 14.51 ns in all (open), worst `u_bank3/u_macro/dout1[4]` to `u_read_xbar/data_word[100]`; recovery -0.547 ns on 2 core reset endpoints (open); run-20b -1.605 ns; gate-18 -2.298 ns | whole sign-off of the run-22 final layout (ae086b1, `--record`); run-20b sign-off `--only` (e896b9d); gate-18 whole sign-off (29db870) |
-| setup at tt and ff, func; shift at every corner | slack at least 0 | +1.99 ns tt, +2.06 ns ff; shift +1.18 ns ss, +2.12 ns tt, +2.46 ns ff | sign-off `--only parasitics,lvs,slack,electrical,antenna,clocks` of the run-20b final layout (e896b9d) |
-| hold at every corner, both modes | slack at least 0 | passes at every corner in both modes (worst +0.014 ns); run-20b -0.005 ns ff; gate-18 -0.105 ns ff | whole sign-off of the run-22 final layout (ae086b1) |
-| core clock insertion at ss | at most 4.0 ns | 4.339 ns latest (open), 3.966 ns after the tree; run-20b 5.38 ns, gate-18 5.02 ns, route-16 5.61 ns | our clock report on the run-22 final layout and 5_cts (ae086b1); `runs/run_22.rst` |
-| core clock skew at ss | at most 0.7 ns derated | 1.009 ns (open), 0.733 ns after the tree; run-20b 1.70 ns, gate-18 1.45 ns, route-16 1.96 ns | our clock report on the run-22 final layout and 5_cts (ae086b1) |
-| clock pin slew at tt | at most 150 ps | 14 of 25,255 pins over, worst 332 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK` (open); run-20b the same 14 pins; gate-18 1 pin | whole sign-off of the run-22 final layout (ae086b1) |
-| lane capture window, spread | met at both corners, spread at most 0.6 ns | setup margins at least 1.771 ns, hold at least 0.884 ns, spread at most 0.030 ns at both corners (printed by make signoff; `doc/lane_report.rst` still holds run-20b's) | our lane report on the run-22 final layout (ae086b1) |
-| lane clock minus data at ss | under 0.5 ns | at most 0.212 ns | our lane report on the run-22 final layout (ae086b1) |
-| slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (1.535 ns against 1.5 ns), no load miss (open); run-20b 157 slew and 35 load at ss | whole sign-off of the run-22 final layout (ae086b1) |
+| utilization of the final layout | at most 68% | 51.8% (run-22 51.8%, run-20b 51.3%) | our utilization check on the run-24 final layout (4e44cb9) |
+| setup at ss, func | slack at least 0 | -0.699 ns on 26 of 52,107 endpoints, 6.57 ns in all (open), worst `u_segmenter1/alloc_req_reg` to `u_buffer_manager/total_occupancy[9]_reg`; recovery -0.207 ns on 2 core reset endpoints (open); run-22 -0.717 ns on 71 endpoints and recovery -0.547 ns; run-20b -1.605 ns | whole sign-off of the run-24 final layout (4e44cb9, `--record`); run-22 whole sign-off (ae086b1); run-20b sign-off `--only` (e896b9d) |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.06 ns ff; shift +1.17 ns ss, +2.12 ns tt, +2.46 ns ff | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| hold at every corner, both modes | slack at least 0 | func passes at every corner (worst +0.008 ns ff); shift -0.062 ns tt and -0.055 ns ff on one endpoint, `scan_in[4]` to `u_apb_regs/apb_prdata[12]_reg/SCD` (open), after the ECO's split of an APB clock net; run-22 passed everywhere (worst +0.014 ns) | whole sign-off of the run-24 final layout (4e44cb9, `--record`); run-22 whole sign-off (ae086b1) |
+| core clock insertion at ss | at most 4.0 ns | 4.346 ns latest register, 4.173 ns latest SRAM clock pin (open), 3.966 ns after the tree; run-22 4.339 ns, run-20b 5.38 ns, gate-18 5.02 ns, route-16 5.61 ns | our clock report on the run-24 final layout and 5_cts (4e44cb9); `runs/run_24.rst` |
+| core clock skew at ss | at most 0.7 ns derated | 1.013 ns (open), 0.733 ns after the tree; run-22 1.009 ns, run-20b 1.70 ns, gate-18 1.45 ns, route-16 1.96 ns | our clock report on the run-24 final layout and 5_cts (4e44cb9) |
+| clock pin slew at tt | at most 150 ps | passes, worst 137 ps; run-22 14 of 25,255 pins over (worst 332 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK`) | whole sign-off of the run-24 final layout (4e44cb9, `--record`); run-22 whole sign-off (ae086b1) |
+| lane capture window, spread | met at both corners, spread at most 0.6 ns | setup margins at least 1.771 ns, hold at least 0.884 ns, spread at most 0.030 ns at both corners (`doc/lane_report.rst`) | our lane report on the run-24 final layout with sign-off's extraction (4e44cb9) |
+| lane clock minus data at ss | under 0.5 ns | at most 0.212 ns | our lane report on the run-24 final layout (4e44cb9) |
+| slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (1.528 ns against 1.5 ns), no load miss (open); run-22 the same 2 pins at 1.535 ns; run-20b 157 slew and 35 load at ss | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
 | global route overflow | none | none | run-20, 7038260 (`runs/run_20.rst`) |
-| detailed route violations | none | 0 after the route stage (1 h 19 min on 14 threads, 23 antenna nets) and after each ECO route; sign-off's routing check passes | run-22 (df5428b route stage, ae086b1 ECO rounds); whole sign-off of the run-22 final layout |
-| DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), 4 antenna nets (open); run-20b 7 antenna nets; gate-18 5,936 DRC markers, 36 antenna nets | whole sign-off of the run-22 final layout (ae086b1) |
-| static IR drop | at most 3% per rail | 0.05% on VDD (0.99 mV worst); gate-18 0.061% | whole sign-off of the run-22 final layout (ae086b1) |
-| power at tt with the workload's activity | | 243.0 mW (SRAMs estimated from their typical view); gate-18 243.7 mW | whole sign-off of the run-22 final layout (ae086b1; `runs/signoff.csv`); gate-18 whole sign-off (29db870) |
+| detailed route violations | none | 0 after the route stage (run-22: 1 h 19 min on 14 threads, 23 antenna nets) and after each of run-24's ECO routes; sign-off's routing check passes | run-22 route stage (df5428b); run-24 ECO rounds (4e44cb9); whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), 1 antenna net (open); run-22 4 antenna nets; gate-18 5,936 DRC markers, 36 antenna nets | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| static IR drop | at most 3% per rail | 0.06% (1.1 mV worst, on VSS); gate-18 0.061% | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| power at tt with the workload's activity | | 242.7 mW (SRAMs estimated from their typical view); run-22 243.0 mW; gate-18 243.7 mW | whole sign-off of the run-24 final layout (4e44cb9, `--record`) (`runs/signoff.csv`) |
 | RTL match of the final netlist | sign-off | passes (6 of 6) in this run and the one before; an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); `runs/gate_18.rst` |
-| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 25 checks pass (lock, design, size, structure, bench, equiv, coverage, gatesim, mutants, rtl, placement, crossings, grid, lvs, parasitics, corners, macros, power, drc, exceptions, constrained, sdc, ir, routing, goals); SIGNOFF OPEN, not signed off (antenna, slack, clocks, electrical) | whole sign-off of the run-22 final layout (ae086b1, `--record`) |
-| CI wall time | about 20 minutes | 28 min 14 s (1,694 s) with four threads, beside an ECO route on 14 threads, a global-route stage and a sign-off DRC run; 25 min 1 s on 4bdbdd5 beside a sign-off run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 3a5af44, 4bdbdd5 and 503831a (`runs/ci_time.rst`) |
+| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 25 checks pass (lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, crossings, rtl, placement, lvs, power, grid, ir, parasitics, corners, drc, exceptions, constrained, sdc, routing, macros, goals); SIGNOFF FAIL only on the clocks check's pending row, under which nothing failed (removed with this record, which leaves SIGNOFF OPEN on antenna, slack and electrical; that verdict was not printed by a run); not signed off | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| CI wall time | about 20 minutes | 27 min 22 s (1,642 s) with four threads beside run-24's ECO rounds on 14 threads; 28 min 14 s (1,694 s) with four threads beside an ECO route, a global-route stage and a sign-off DRC run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4e44cb9, 3a5af44 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
 
@@ -215,9 +237,26 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   should run one when it works from detailed routes (GRT-0121). On run-21
   its five iterations put 828 diodes on 129 nets (516, 168, 110, 33, 1).
   Whether one iteration leaves more antenna nets has not been tried.
-- The ECO's setup repair only sizes and swaps pins, and its long-wire
+- The ECO's setup repair only sizes and swaps pins (the detour chains are
+  removed ahead of its incremental global route, not by the repair), and its long-wire
   buffering by repair_design takes no account of timing: on run-21 that
   buffering first took the estimate from -1.606 to -1.884 ns.
+- The global-route stage's repair_design still builds detour chains on
+  SRAM read nets (`runs/run_24.rst`); since 4e44cb9 the ECO rounds remove
+  them (35 chains with 203 buffers on run-24), but the global-route stage's
+  own repair and the route stage still time and route them. A fix in that
+  stage has not been made or run.
+- The ECO's hold repair runs with the test controls at 0, so it repairs the
+  functional mode only: on run-24 its split of an APB clock net put 0.19 ns
+  at ff into one register's clock and broke hold in the shift mode from
+  `scan_in[4]` (-0.055 ns at ff), which no ECO step saw.
+- The ECO's recovery repair sizes reset buffers only on paths that fail by
+  its estimate after the setup repair; on run-24 the estimate passed in
+  both rounds, while each round's own extraction read -0.254 and -0.188 ns,
+  and sign-off -0.207 ns.
+- The ECO's clock pin threshold (0.22 ns at ss for 150 ps at tt) rests on
+  the ratio of run-22's sign-off slews at ss and tt (1.57 to 1.60); the ECO
+  session loads no tt corner.
 - Antenna repair after global route puts diodes on long single wires that
   design repair left between a repeater and a few gates (450 to 1,900 um,
   up to 55 diodes on one net), which a diode cannot mend; a long-wire limit
@@ -253,7 +292,7 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 | `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench (the flipped directed word, the late framer copy and the stuck occupancy bit) |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
-| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database in two rounds (`make flow-eco` and `make flow-eco2`: repair on extracted parasitics and a route of what it touched, the second round on the first round's extraction; `ECO_ROUNDS=1` stops after the first, `ECO_REPAIR=0` passes the routed database on after its extraction), fill, the final database and the GDS |
+| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database in two rounds (`make flow-eco` and `make flow-eco2`: removal of detour buffer chains, repair on extracted parasitics, clock pin and reset recovery repair, and a route of what it touched, the second round on the first round's extraction; `ECO_ROUNDS=1` stops after the first, `ECO_REPAIR=0` passes the routed database on after its extraction), fill, the final database and the GDS |
 | `make flow-layout-picture` | a PNG of the final database (macros, logic density, clock trunk, power grid and pins), in the build folder |
 | `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml` (with `SIGNOFF_FLAGS`, for example `--record -j 12`), then our own checks (`make -f checks/checks.mk checks`) |
 | `python3 model/workload.py` | the workload budgets of the reference model |
