@@ -198,3 +198,14 @@ global-route stage and a sign-off DRC run:
    test: test-signoff passed at 1398 s
    test: test-cases passed at 1694 s
    test: 4 passed, 0 failed in 1694 s
+
+A clean clone of commit 4e44cb9 (the ECO's detour chains, clock pins and recovery)
+passed with four threads beside run-24's ECO rounds on 14 threads:
+
+.. code-block:: text
+
+   test: test-model passed at 1 s
+   test: test-flow passed at 756 s
+   test: test-signoff passed at 1354 s
+   test: test-cases passed at 1642 s
+   test: 4 passed, 0 failed in 1642 s
