@@ -64,8 +64,8 @@ routing, LVS, parasitics, IR drop, crossings, bench, gate simulation and
 the rest), and four are open: setup at ss -0.717 ns on 71 endpoints with
 recovery -0.547 ns on two reset endpoints (hold passes everywhere), 2 slew
 pins at ss, 4 antenna nets, and 14 clock pins over 150 ps at tt on the APB
-clock's tree. `runs/signoff.csv` holds its figures. Our clock report fails
-at 4.339 ns insertion and 1.009 ns derated skew; the lane report,
+clock's tree; its figures stood in `runs/signoff.csv` until run-24. Our
+clock report fails at 4.339 ns insertion and 1.009 ns derated skew; the lane report,
 utilization (51.8%), scan shift and four-state checks pass. Its worst path
 is a chain of 21 buffers that the global-route stage's repair laid on an
 SRAM read pin whose register sits 25 um away.
