@@ -209,3 +209,14 @@ passed with four threads beside run-24's ECO rounds on 14 threads:
    test: test-signoff passed at 1354 s
    test: test-cases passed at 1642 s
    test: 4 passed, 0 failed in 1642 s
+
+A clean clone of commit a4cd918 (run-24's records) passed with eight threads
+on an otherwise idle machine:
+
+.. code-block:: text
+
+   test: test-model passed at 0 s
+   test: test-flow passed at 615 s
+   test: test-signoff passed at 685 s
+   test: test-cases passed at 922 s
+   test: 4 passed, 0 failed in 922 s

@@ -124,7 +124,7 @@ Every open item stands in `signoff/pending`.
 | power at tt with the workload's activity | | 242.7 mW (SRAMs estimated from their typical view); run-22 243.0 mW; gate-18 243.7 mW | whole sign-off of the run-24 final layout (4e44cb9, `--record`) (`runs/signoff.csv`) |
 | RTL match of the final netlist | sign-off | passes (6 of 6) in this run and the one before; an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); `runs/gate_18.rst` |
 | gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 25 checks pass (lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, crossings, rtl, placement, lvs, power, grid, ir, parasitics, corners, drc, exceptions, constrained, sdc, routing, macros, goals); SIGNOFF FAIL only on the clocks check's pending row, under which nothing failed (removed with this record, which leaves SIGNOFF OPEN on antenna, slack and electrical; that verdict was not printed by a run); not signed off | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
-| CI wall time | about 20 minutes | 27 min 22 s (1,642 s) with four threads beside run-24's ECO rounds on 14 threads; 28 min 14 s (1,694 s) with four threads beside an ECO route, a global-route stage and a sign-off DRC run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of 4e44cb9, 3a5af44 and 503831a (`runs/ci_time.rst`) |
+| CI wall time | about 20 minutes | 15 min 22 s (922 s) with eight threads on an idle machine (a4cd918); 27 min 22 s (1,642 s) with four threads beside run-24's ECO rounds on 14 threads; 28 min 14 s (1,694 s) with four threads beside an ECO route, a global-route stage and a sign-off DRC run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of a4cd918, 4e44cb9, 3a5af44 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
 
