@@ -119,6 +119,17 @@ export ECO_DETOUR_EXCESS = 300
 # is sized up, or its loads beyond ECO_CLOCK_SPLIT um get a clkbuf_16 beside the driver.
 export ECO_CLOCK_SLEW_SS = 0.22
 export ECO_CLOCK_SPLIT = 300
+# The recovery step sizes up the buffers of every reset recovery path at ss whose slack in the ECO's
+# own timing is under this margin (ns). Run-24's second round read its recovery as met, and sign-off
+# then read -0.207 ns on two core reset endpoints.
+export ECO_RECOVERY_MARGIN = 0.25
+# 1 adds a last ECO round (eco_shift) in the scan shift mode: the SDC is read with that mode, and the
+# round repairs hold only, with ECO_SHIFT_HOLD_MARGIN (ns) at ss and ff, since sign-off's tt read
+# worse than its ff on run-24's shift path (-0.062 against -0.055 ns). The functional rounds see no shift path,
+# and on run-24 a clock net split by the first round broke one (scan_in[4] to an APB register's SCD,
+# -0.062 ns at tt in sign-off). 0 leaves the round out.
+export ECO_SHIFT_ROUND = 1
+export ECO_SHIFT_HOLD_MARGIN = 0.1
 # The detailed router's result depends on its thread count, which is therefore set here and not by
 # NUM_THREADS. The route and ECO stages take most of the flow's time, and run with 14 of 15 cores.
 export ROUTE_THREADS = 14

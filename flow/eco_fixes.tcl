@@ -259,11 +259,12 @@ proc repair_clock_pins {block threshold split prefix} {
 # RESET RECOVERY
 # On run-22 the two failing recovery paths (-0.547 ns at ss in sign-off) ran through a buf_8 and a
 # clkbuf_8 of the core reset tree at 375 and 261 fF (0.72 and 1.21 ns), which the setup repair left;
-# every buffer on them under buf_16 drove 169 fF or more. Every buffer under buf_16 on a failing
-# recovery path at ss is therefore sized up to buf_16.
-proc repair_recovery {max_paths} {
+# every buffer on them under buf_16 drove 169 fF or more. Every buffer under buf_16 on a recovery
+# path at ss with less than margin ns of slack is therefore sized up to buf_16: on run-24 the ECO's
+# own timing read recovery as met, and sign-off read -0.207 ns.
+proc repair_recovery {max_paths margin} {
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count $max_paths -endpoint_path_count 1 \
-        -slack_max 0 -path_group asynchronous]
+        -slack_max $margin -path_group asynchronous]
     set insts [dict create]
     foreach end $ends {
         foreach pin [[$end path] pins] {
@@ -281,6 +282,6 @@ proc repair_recovery {max_paths} {
         replace_cell [get_cells $name] sky130_fd_sc_hd__buf_16
         puts "eco recovery: $name $pair sized up to buf_16"
     }
-    puts "eco recovery: [llength $ends] failing recovery paths at ss, [dict size $insts] buffers sized up"
+    puts "eco recovery: [llength $ends] recovery paths at ss under $margin ns of slack, [dict size $insts] buffers sized up"
     return [dict size $insts]
 }

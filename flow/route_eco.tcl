@@ -1,8 +1,9 @@
 # ECO on the routed database: timing and electrical repair with extracted parasitics, then an
 # incremental route of what the repair touched. With nothing to repair the database passes unchanged.
 # The make recipe runs it once a round (ECO_ROUNDS): ECO_INPUT is the round's database, ECO_SPEF the
-# name of its extraction, ECO_NAME the round's name (eco, eco2), which its database, reports,
-# extraction and new cells take.
+# name of its extraction, ECO_NAME the round's name (eco, eco2, eco_shift), which its database,
+# reports, extraction and new cells take, and ECO_MODE the mode whose SDC it reads (func, or shift for
+# the round that repairs the scan shift mode's hold alone).
 define_corners ss ff
 read_lef $env(TECH_LEF)
 read_lef $env(SC_LEF)
@@ -28,6 +29,13 @@ if {$from_edits} {
     read_db $env(FLOW_DIR)/$env(ECO_INPUT)
 }
 set ::clock_tree_built 1
+# The SDC takes its mode from SIGNOFF_MODE, as in sign-off; the functional mode is its default.
+set eco_mode [expr {[info exists env(ECO_MODE)] && $env(ECO_MODE) ne "" ? $env(ECO_MODE) : "func"}]
+if {$eco_mode ni {func shift}} {
+    error "eco: unknown ECO_MODE $eco_mode"
+}
+set env(SIGNOFF_MODE) $eco_mode
+puts "eco: $env(ECO_NAME) reads the SDC in the $eco_mode mode"
 read_sdc $env(SDC_FILE)
 # A new net is estimated from placement with rc.tcl's signal wire, which is scaled to the extracted wire.
 source $env(FLOW_SOURCE)/rc.tcl
@@ -54,6 +62,9 @@ proc extract {name} {
 proc read_parasitics {name} {
     global reports
     foreach corner {ss ff} {
+        if {![file exists $reports/${name}_$corner.spef]} {
+            error "eco: the extraction $reports/${name}_$corner.spef does not exist"
+        }
         read_spef -corner $corner $reports/${name}_$corner.spef
     }
 }
@@ -112,14 +123,23 @@ proc buffer_drivers {file cell prefix} {
     return $count
 }
 
+# The worst reset recovery slack at ss (the asynchronous path group), or none where no such path is timed.
+proc recovery_slack {} {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 1 -endpoint_path_count 1 \
+        -path_group asynchronous]
+    if {[llength $ends] == 0} { return none }
+    return [format %.3f [[lindex $ends 0] slack]]
+}
+
 proc figures {label} {
-    global reports eco
+    global reports eco eco_mode
     set setup [sta::worst_slack -corner ss -max]
     set hold [sta::worst_slack -corner ff -min]
+    set hold_ss [sta::worst_slack -corner ss -min]
     set electrical [electrical_violators $reports/${eco}_electrical_$label.rpt]
-    puts [format "%s %s: setup WNS %.3f ns at ss, hold WNS %.3f ns at ff, %d slew or capacitance violators at ss" \
-        $eco $label $setup $hold $electrical]
-    return [list $setup $hold $electrical]
+    puts [format "%s %s (%s mode): setup WNS %.3f ns at ss, hold WNS %.3f ns at ff and %.3f ns at ss, recovery %s ns at ss, %d slew or capacitance violators at ss" \
+        $eco $label $eco_mode $setup $hold $hold_ss [recovery_slack] $electrical]
+    return [list $setup [expr {min($hold, $hold_ss)}] $electrical]
 }
 
 # A net that the repair creates or splits has no extracted parasitics, and with the SPEF alone the
@@ -138,7 +158,8 @@ if {$from_edits} {
     report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $reports/${eco}_setup_before.rpt
     report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/${eco}_hold_before.rpt
 
-    if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    # The shift round repairs hold alone; the functional rounds own setup and the electrical limits.
+    if {($eco_mode eq "shift" && $hold >= $env(ECO_SHIFT_HOLD_MARGIN)) || ($setup >= 0 && $hold >= 0 && $electrical == 0)} {
         puts "eco: nothing to repair"
         write_db $env(FLOW_DIR)/6_2_$eco.odb
         exit
@@ -384,7 +405,32 @@ proc buffer_antenna_pins {file cell prefix} {
     return $count
 }
 
-if {!$from_edits} {
+if {!$from_edits && $eco_mode eq "shift"} {
+    # SHIFT MODE HOLD
+    # The SDC holds scan_en and scan_mode at 1, so the scan data pins and the scan ports are timed and
+    # the functional data inputs are not. Hold is repaired at both corners with its own margin; setup
+    # in this mode (40 ns) is checked by the repair, and the functional mode's is read again by sign-off.
+    set_dont_use $env(DONT_USE_CELLS)
+    set_dont_use {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+    # The functional ports' nets are kept as they are: a delay put on a lane input for this mode would
+    # move the functional capture window that the lane budgets hold.
+    set kept 0
+    foreach port [get_ports *] {
+        if {[string match scan_in* [get_full_name $port]] || [string match scan_out* [get_full_name $port]]} continue
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set_dont_touch $net
+        incr kept
+    }
+    puts "eco shift: $kept functional port nets kept out of the hold repair"
+    start_edits
+    repair_timing -hold -hold_margin $env(ECO_SHIFT_HOLD_MARGIN) -max_utilization 70 -verbose
+    finish_edits repair
+    if {[drt::detailed_route_num_drvs] == 0} {
+        write_db $env(FLOW_DIR)/6_2_$eco-edits.odb
+        puts "eco: the route of the edits has no violation, written to 6_2_$eco-edits.odb"
+    }
+} elseif {!$from_edits} {
     # Detour chains are removed ahead of the edits' incremental global route (see eco_fixes.tcl).
     set detour_nets [remove_detour_chains $block $env(ECO_DETOUR_DIRECT) $env(ECO_DETOUR_RATIO) \
         $env(ECO_DETOUR_EXCESS) $reports/${eco}_detour_chains.rpt]
@@ -406,7 +452,7 @@ if {!$from_edits} {
     # setup repair sizes cells and swaps pins only; hold repair still inserts its delay buffers.
     repair_timing -setup -hold -sequence "sizeup,swap" -setup_margin $env(GRT_SETUP_MARGIN) -hold_margin $env(GRT_HOLD_MARGIN) \
         -repair_tns $env(LATE_REPAIR_TNS) -max_iterations $env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
-    repair_recovery 50
+    repair_recovery 50 $env(ECO_RECOVERY_MARGIN)
     finish_edits repair
     if {[drt::detailed_route_num_drvs] == 0} {
         write_db $env(FLOW_DIR)/6_2_$eco-edits.odb
