@@ -128,7 +128,8 @@ proc recovery_slack {} {
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count 1 -endpoint_path_count 1 \
         -path_group asynchronous]
     if {[llength $ends] == 0} { return none }
-    return [format %.3f [[lindex $ends 0] slack]]
+    # A path end's slack is in seconds; the report's unit is ns.
+    return [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
 proc figures {label} {
@@ -414,17 +415,23 @@ if {!$from_edits && $eco_mode eq "shift"} {
     set_dont_use {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
     # The functional ports' nets are kept as they are: a delay put on a lane input for this mode would
     # move the functional capture window that the lane budgets hold.
-    set kept 0
+    # Only signal nets are marked, and the marks are taken off after the repair: the database keeps
+    # them, and a supply net so marked is skipped by global_connect (run-25's fill stage stopped on a
+    # new cell with no supply).
+    set kept {}
     foreach port [get_ports *] {
         if {[string match scan_in* [get_full_name $port]] || [string match scan_out* [get_full_name $port]]} continue
-        set net [get_nets -quiet -of_objects $port]
-        if {$net eq ""} continue
-        set_dont_touch $net
-        incr kept
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        set db_net [$bterm getNet]
+        if {[$db_net isSpecial] || [$db_net getSigType] ni {SIGNAL CLOCK RESET}} continue
+        lappend kept [get_nets [$db_net getName]]
     }
-    puts "eco shift: $kept functional port nets kept out of the hold repair"
+    set_dont_touch $kept
+    puts "eco shift: [llength $kept] functional port nets kept out of the hold repair"
     start_edits
     repair_timing -hold -hold_margin $env(ECO_SHIFT_HOLD_MARGIN) -max_utilization 70 -verbose
+    unset_dont_touch $kept
     finish_edits repair
     if {[drt::detailed_route_num_drvs] == 0} {
         write_db $env(FLOW_DIR)/6_2_$eco-edits.odb

@@ -220,3 +220,19 @@ on an otherwise idle machine:
    test: test-signoff passed at 685 s
    test: test-cases passed at 922 s
    test: 4 passed, 0 failed in 922 s
+
+A clean clone of commit 2b30465 (the route stage's checkpoint and wire rule
+step, the ECO's recovery margin and shift round) passed with three threads
+under ``nice``, beside run-25's route stage on 14 threads:
+
+.. code-block:: text
+
+   test: test-model passed at 0 s
+   test: test-flow passed at 2003 s
+   test: test-signoff passed at 2727 s
+   test: test-cases passed at 2912 s
+   test: 4 passed, 0 failed in 2912 s
+
+That is 48 min 32 s, over the 20-minute goal, on three threads beside a
+route on 14: the run shows that the commit passes, not the time that CI
+takes on its own.

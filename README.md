@@ -93,6 +93,20 @@ checks pass. The views (`make views`, HANDOFF PASS) and the lane report
 document (`doc/lane_report.rst`) come from run-24's database. Release 1.0
 is not stated: the block is not signed off, and `--release` has not been
 run.
+Run-25 (`runs/run_25.rst`) is the flow again from an empty build folder
+on a new machine, with commit 2b30465 from the route stage on: the route
+stage now writes a checkpoint after its first detailed route and takes the
+clock wire rules off for its antenna repair (the first attempt stopped
+there with GRT-0183), the ECO sizes reset recovery buffers under a 0.25 ns
+margin, and a last ECO round reads the SDC in the shift mode and repairs
+hold there alone. By the ECO's own extractions, not sign-off's, the second
+round left setup at ss -0.271 ns (TNS 3.01 ns), recovery met, functional
+hold -0.006 ns at ff, 2 slew pins and no antenna net, and the shift round
+took shift hold from -0.069 to +0.076 ns at ff. The shift round ran by hand
+with a one-line fix, and a script took its dont-touch marks off the supply
+nets before fill; both fixes are in the code, and the fixed round has not
+run. The final layout and GDS exist, but no sign-off, views or own checks
+were run on them, so the recorded sign-off figures above stay run-24's.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -246,14 +260,24 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
   them (35 chains with 203 buffers on run-24), but the global-route stage's
   own repair and the route stage still time and route them. A fix in that
   stage has not been made or run.
-- The ECO's hold repair runs with the test controls at 0, so it repairs the
-  functional mode only: on run-24 its split of an APB clock net put 0.19 ns
-  at ff into one register's clock and broke hold in the shift mode from
-  `scan_in[4]` (-0.055 ns at ff), which no ECO step saw.
-- The ECO's recovery repair sizes reset buffers only on paths that fail by
-  its estimate after the setup repair; on run-24 the estimate passed in
-  both rounds, while each round's own extraction read -0.254 and -0.188 ns,
-  and sign-off -0.207 ns.
+- The functional ECO rounds repair hold with the test controls at 0, so
+  only the shift round (since 2b30465) sees the shift mode: on run-24 the
+  split of an APB clock net broke shift hold from `scan_in[4]` (-0.055 ns
+  at ff in sign-off). On run-25 the shift round repaired it by its own
+  extraction (-0.069 to +0.076 ns at ff); sign-off has not read it, the
+  functional mode is not timed after that round, and the round as
+  committed (signal port nets only) has not run.
+- The same clock net split left a functional hold miss of -0.006 ns at ff
+  on run-25 (`u_apb_regs/u_status_sync/stage1[1]` to `sync_out[1]`), which
+  neither functional round's hold repair mended.
+- The ECO's recovery repair works on its own timing, with a 0.25 ns margin
+  since 2b30465; on run-24, without the margin, it sized nothing while
+  sign-off read -0.207 ns. On run-25 it sized 9 buffers and its second
+  round's extraction read recovery met; sign-off has not read it.
+- Run-25's global-route stage did not repeat run-22's (-6.08 against
+  -2.26 ns before its repair, -2.34 against -1.96 ns after) although every
+  stage through the tree did, on the same thread count; the cause was not
+  found.
 - The ECO's clock pin threshold (0.22 ns at ss for 150 ps at tt) rests on
   the ratio of run-22's sign-off slews at ss and tt (1.57 to 1.60); the ECO
   session loads no tt corner.
