@@ -316,7 +316,7 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 | `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench (the flipped directed word, the late framer copy and the stuck occupancy bit) |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
-| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database in two rounds (`make flow-eco` and `make flow-eco2`: removal of detour buffer chains, repair on extracted parasitics, clock pin and reset recovery repair, and a route of what it touched, the second round on the first round's extraction; `ECO_ROUNDS=1` stops after the first, `ECO_REPAIR=0` passes the routed database on after its extraction), fill, the final database and the GDS |
+| `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database in two rounds (`make flow-eco` and `make flow-eco2`: removal of detour buffer chains, repair on extracted parasitics, clock pin and reset recovery repair, and a route of what it touched, the second round on the first round's extraction, then a round in the scan shift mode that repairs hold alone (`make flow-eco-shift`, `ECO_SHIFT_ROUND=0` leaves it out); `ECO_ROUNDS=1` stops after the first functional round, `ECO_REPAIR=0` passes the routed database on after its extraction), fill, the final database and the GDS |
 | `make flow-layout-picture` | a PNG of the final database (macros, logic density, clock trunk, power grid and pins), in the build folder |
 | `make signoff` | `make flow-gds`, then the whole `signoff run signoff/lmux.toml` (with `SIGNOFF_FLAGS`, for example `--record -j 12`), then our own checks (`make -f checks/checks.mk checks`) |
 | `python3 model/workload.py` | the workload budgets of the reference model |
