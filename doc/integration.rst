@@ -235,11 +235,10 @@ block. The constraints take 0.36 ns of setup and 0.05 ns of hold uncertainty,
 5% derates on cells and nets, and 10% on the SRAMs.
 
 The core clock tree is the block's own, from the ``core_clk`` pin to its
-registers. Its insertion at ss is 4.17 ns on average and 5.61 ns at the
-latest register (our clock report on the final layout), against a limit of
-4.0 ns, which is open. The latest registers are the link table rows behind
-their clock gates. Each lane clock drives its capture flops from
-a root buffer next to the lane pins.
+registers. On run-24's final layout its insertion at ss is 4.346 ns at the
+latest register and 4.173 ns at the latest SRAM clock pin (our clock report),
+against a limit of 4.0 ns, which is open. Each lane clock drives its capture
+flops from a root buffer next to the lane pins.
 
 Port budgets
 ------------

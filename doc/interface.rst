@@ -64,8 +64,8 @@ Ports
      - out
      - apb_clk
      - west
-     - high once the APB domain has left reset; transfers start only while it
-       is high
+     - low from the fall of ``apb_rst_n`` and high from the third APB clock
+       edge after it rises; transfers start only while it is high
    * - ``scan_en``, ``scan_mode``
      - in
      - static or shift
@@ -204,7 +204,7 @@ Register map
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x0000_0200
+     - 0x0000_0300
      - [3:0] lane FIFO overflow, sticky; [4] write queue overflow, sticky;
        [8] configuration copy under way or pending; [9] core in reset
    * - 0x010
@@ -245,22 +245,28 @@ The reset map sends lanes 0 and 1 to link 0 and lanes 2 and 3 to link 1, so
 channel ``c`` goes to link ``c / (2 x CHANNELS)``. Map and quota bits of
 channels from ``NCH`` upward read as zero and ignore writes. The 16-bit
 counters saturate. All status flags and counters are cleared by a core reset.
-``STATUS[9]`` is set while the core is in reset as seen through a synchronizer,
-and ``STATUS[3:0]`` and ``STATUS[4]`` reach the APB domain through
-synchronizers, so they lag the core by up to three APB cycles.
+``STATUS[9]`` follows ``core_rst_n`` through the core reset synchronizer and a
+synchronizer into the APB domain. A read sees it set from three APB cycles
+after ``core_rst_n`` falls, and clear from three APB cycles and two core cycles
+after it rises. It may read 1 in the first transfer after an APB reset, while
+its synchronizer refills. ``STATUS[3:0]`` and ``STATUS[4]`` reach the APB
+domain through synchronizers, so they lag the core by up to three APB cycles.
 
 A counter read: write ``COUNTER_SELECT``, then poll ``COUNTER_DATA`` until bit
 31 is set. Bit 31 is clear from the write until the value has arrived, which
 takes at most 12 APB cycles. Index 0 to ``NCH`` - 1 selects a channel, 126 the
 total occupancy, 127 the ignored-marker counter, and other indices return
-zero. A counter read while the
-core is in reset returns zero with bit 31 set.
+zero. A counter read while the core is in reset returns zero with bit 31 set.
+A counter read that a core reset overlaps returns either the value captured
+before the reset or zero, with bit 31 set.
 
 Configuration writes (``SLICE_LENGTH``, ``WATERMARK``, ``LINK_MAPk``,
 ``QUOTAk``) are read back at once and reach the core through the configuration
 copy. They take effect at the next close after the copy, which ends at most
-12 APB cycles after the last write. ``STATUS[8]`` is clear when no copy is
-under way or pending.
+12 APB cycles after the last write. The copy that follows either reset ends at
+most 16 APB cycles after the reset ends. ``STATUS[8]`` is clear when no copy is
+under way or pending, and it reads clear from 15 APB cycles after an APB reset
+and from 12 after a core reset.
 
 Where requests meet
 -------------------
@@ -323,10 +329,11 @@ Where requests meet
    * - slice close
      - a marker less than 128 cycles after the previous close, or while the
        slot or the descriptor writer is busy
-     - ignored and counted; the watchdog count restarts
+     - ignored and counted; the watchdog count restarts, and a held watchdog
+       request is cancelled
    * - slice close
      - a watchdog request while the slot or the descriptor writer is busy
-     - held until the close can be taken
+     - held until the close can be taken or a marker cancels it
    * - lane FIFO
      - a write into a full FIFO
      - the word is dropped and the lane's overflow flag is set

@@ -293,30 +293,32 @@ significant byte of each word first. The CRC of the bytes "123456789" is
 0x29B1. A frame has a header even when no channel is mapped to its link.
 
 ``linkN_valid`` is high for every word of a frame. It can drop between two
-words, and receivers must not rely on a gap. Inside a frame the link idles
-in two cases only:
+words, and receivers must not rely on a gap.
 
-- Before the first payload word, for at most 8 cycles after the last table
-  word. The framer fetches the address word of the first channel with data
-  and passes it through its selection stages, and only then reads the first
-  payload word. Payload words are not read ahead of their slot and held,
-  because a bank word must reach its link within six cycles of its read
-  request.
-- While a read of the framer waits for a bank that the other framer is
-  reading. A data bank read that loses the arbitration waits one cycle, since
-  it wins the next one. An address word waits while the other framer reads
-  its table from the same descriptor bank, so such a wait lasts at most as
-  many cycles as the other frame has table words.
+Beside its table the framer reads an address word for every channel of its
+table, in channel order, one per cycle from the frame start. Each address read
+waits while the other framer reads its table from the same descriptor bank.
+Round selection takes only channels whose address word has returned. Payload
+words are not read ahead of their slot and held, because a bank word must
+reach its link within six cycles of its read request. Inside a frame the link
+therefore idles in two cases only:
 
-The two waits can follow each other, when the address word of the first
-channel with data waits behind the other framer's table. The first wait costs
-at most 8 of the 512 cycles of a slice on each link, and the link budget below
-counts it.
+- In round 1, while a channel's address word has not yet returned. The idle
+  cycles before the first payload word and before the later first bursts of
+  round 1 total at most 8 plus the table words that the other framer reads
+  during the address walk.
+- While a data bank read waits for a bank that the other framer is reading.
+  Such a read wins the next cycle, so each wait costs one cycle.
 
-A framer starts a slice once the slice is complete and its previous frame has
-ended. The wait after a close (the writer and the padded words, under 100
-cycles) is spent only when the framer has nothing else to send, so it does not
-reduce link throughput.
+A frame ends in the cycle after its last payload read has been granted and its
+last address word has returned, so a frame with little payload can end well
+after its last word. A framer starts a slice once the slice is complete and
+its previous frame has ended, and the header leaves the link 8 cycles after
+the later of the two. With a complete slice waiting, at most 7 idle cycles plus the table words
+that the other framer read during the address walk lie between a frame's last
+word and the next header. The wait after a close (the writer and the padded
+words, under 100 cycles) is spent only when the framer has nothing else to
+send, so it does not reduce link throughput.
 
 Read path
 ~~~~~~~~~
@@ -356,6 +358,7 @@ Slice closes
 ~~~~~~~~~~~~
 
 The slice marker is registered at the pin, and a rising edge is a marker. A
+marker pin that is high when the core leaves reset counts as a rising edge. A
 close is requested by a marker or by the watchdog, whose count restarts at
 every close and at every marker, accepted or not. The watchdog requests a
 close when its count reaches the slice length, taken as 128 when the register
@@ -366,10 +369,19 @@ holds less. A close is accepted only when all of these hold:
   that used it before;
 - the descriptor writer and the shadow sets are free.
 
+After a core reset the first marker is accepted at once, and the 128-cycle
+spacing counts from the first close. A slot is free two cycles after the later
+of its two frames ends (see Link frame). That is no earlier than 4 cycles
+before the later of the two frames' last words leaves its link. It is no later
+than 2 cycles after that word when neither address walk waited, and otherwise
+later by the longer of the two waits.
+
 A marker that is not accepted is ignored and counted in a 16-bit saturating
 counter. A watchdog request that is not accepted waits, with its count
-stopped, until it is. A marker and a watchdog request in one cycle make one
-close. The close pulse reaches every segmenter, the write crossbar and both
+stopped, until it is. A marker that comes while a watchdog request waits is
+ignored and counted too, and it cancels the request, so the next watchdog
+request comes a slice length after the marker. A marker and a watchdog request
+in one cycle make one close. The close pulse reaches every segmenter, the write crossbar and both
 framers two register stages after the decision, in the same cycle for all.
 The first stage is in the slice timer. The second is copied at each of these
 units, inside each segmenter and in a close register beside the write
@@ -949,7 +961,13 @@ Link
 ~~~~
 
 At 12 channels the reference model gives 451 words per link and slice (88%),
-and 459 (90%) with the 8 idle cycles before the first payload word.
+and 459 (90%) with the 8 idle cycles before the first payload word. In the
+workload nearly every channel carries data. When both frames of a slice start
+in the same cycle, the address walk waits while the framer sends its own
+table, and the first payload word comes 9 cycles after the last table word,
+one more than the model counts. At worst a frame loses 8 cycles and the other
+link's table words to its address walk (see Link frame), 24 at 12 channels
+with the reset map, which gives 483 words (94%).
 At 16 channels, 75% occupancy and a balanced map, each link carries per
 512-cycle slice about 1 header word, 32 table words, 392 payload words
 (padded half words included) and 38 trailers, 463 words in 512 cycles (90%). A
@@ -958,7 +976,9 @@ lane is split between the links, so a slice sometimes runs over and the next
 one absorbs it. With the reset map, which gives each link two whole lanes, the
 spread is about 2 words. At 20 channels the average is
 477 words (93%) and at 24 it would be 500 (98%), which leaves no room for that
-spread, so ``CHANNELS`` stays within 12 to 20.
+spread, so ``CHANNELS`` stays within 12 to 20. At 20 channels an average frame
+that also loses 8 cycles and a 40-word table of the other link to its address
+walk takes 525 cycles, more than a slice, and the next slice absorbs it.
 
 Buffer
 ~~~~~~
