@@ -139,15 +139,59 @@ build/flow/final/lmux.gds``, 6 macros). ``runs/lmux_run25_final.png`` is
 ``make flow-layout-picture`` of the final database (151,886 logic cells,
 6 macros, the core clock's trunk in red).
 
+Sign-off
+--------
+
+The whole sign-off ran twice on run-25's final layout, both times from a
+checkout of 32b477d with the build folder of run-25 (all stages up to date
+by make's content stamps, so no stage ran again). The first run had no
+``--record`` and failed only on the ``record`` check (the figures were
+still run-24's) and on the antenna check's pending row, under which nothing
+failed any more. With that row taken out and the slack and electrical rows
+restated, ``signoff run signoff/lmux.toml -D flow=build/flow --record -j 8``
+printed::
+
+   SIGNOFF OPEN lmux (not signed off): 26 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run-24 (sign-off)
+     - run-25 (sign-off)
+   * - setup at ss, functional mode
+     - -0.699 ns, 26 endpoints, 6.57 ns in all
+     - -0.309 ns, 27 of 52,181 endpoints, 3.519 ns in all
+   * - recovery at ss
+     - -0.207 ns on two reset endpoints
+     - +0.032 ns
+   * - hold, worst of both modes and three corners
+     - -0.062 ns at tt in the shift mode
+     - +0.073 ns (removal at ff); shift hold +0.074 ns at ff
+   * - antenna nets
+     - 1
+     - 0
+   * - slew and load at ss
+     - 2 slew pins (1.528 ns)
+     - 2 slew pins (1.502 and 1.505 ns against 1.497 and 1.5) and 1 load pin
+       (139 fF against 138.3), both on one buffer manager net
+   * - DRC, LVS, routing, IR drop, crossings, bench, gate simulation
+     - pass
+     - pass
+
+The worst setup path runs from ``u_lane_rx3/word_frame_reg`` to
+``u_segmenter3/stage_share[6]_reg``; the ECO's own extraction read
+-0.271 ns there. The shift round thus removed the shift mode's hold miss
+at sign-off too, and the recovery sizing the recovery miss. The -0.006 ns
+functional hold that the ECO's extraction reported on the APB status
+synchronizer is not there at sign-off (+0.073 ns is the worst hold or
+removal slack). ``runs/signoff.csv`` now holds run-25's figures.
+
 Not done
 --------
 
-- No sign-off run of run-25's final layout, so none of its figures are
-  sign-off's; ``runs/signoff.csv`` stays run-24's.
-- The ECO's own figures are at ss and ff only; sign-off also reads tt.
-- The functional mode was not timed after the shift round, and the final
-  database was not timed at all.
-- No views, lane report or own checks (clock report, utilization, scan,
-  four-state) of this layout.
+- The own checks (clock report, lane report, utilization, scan, four-state)
+  and the views were not finished on this layout when this record was
+  written.
 - The fixed shift round (signal port nets only, marks taken off) has not
   run; run-25's database took the same effect from a script run by hand.

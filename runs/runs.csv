@@ -53,6 +53,6 @@ run-20b,lmux,12,"ECO stage of e896b9d on run-20's route stage database (wide clo
 run-21,lmux,12,"second ECO round of e792261 on run-20b's ECO database, run by the stage's script; setup is the repair's estimate (-1.884 ns after repair_design, -1.000 ns after sizing); its diode route had not ended at stop, so no database was written",,,,,-1.000,-77.4,,,,none,"0 after the route of the edits (28 rounds, 2 h 16 min); diode route not ended",run_21.rst
 run-22,lmux,12,"make signoff of 3a5af44 from an empty build folder, through the global-route stage; route stage stopped (memory guard, then by hand)",,,,52,-1.96,-7.05,,,,none (27 after the first global route),not routed,run_21.rst
 run-22 route,lmux,12,"route stage of df5428b (14 threads, 1 h 19 min) on run-22's global-route database",,,,52,,,,,,none,"0 violations, 23 antenna nets",run_22.rst
-run-22 final,lmux,12,"make signoff of ae086b1 from the route stage: two ECO rounds, fill, GDS; whole sign-off --record -j 14 (SIGNOFF OPEN, 25 passed; open antenna, slack, clocks, electrical)",,25255,,51.8,-0.717,-14.51,,,+0.014,none,"0 at sign-off (drc and routing pass); 4 antenna nets",run_22.rst
-run-24,lmux,12,"make signoff of 4e44cb9 on run-22's route stage database: two ECO rounds with detour chain removal (33 and 2 chains, 203 buffers), clock pin and recovery repair, fill, GDS; whole sign-off --record -j 14 (SIGNOFF FAIL only on the lmux:clocks row, under which nothing failed; open antenna, slack, electrical)",,25255,1554860,51.8,-0.699,-6.57,1.167,,-0.055,none,"0 at sign-off (drc and routing pass); 1 antenna net",run_24.rst
-run-25,lmux,12,"flow of 284801e through global route and 2b30465 from the route stage, from an empty build folder: route stage (its first attempt stopped with GRT-0183 in the antenna repair), two ECO rounds, a shift-mode hold round (run by hand with a one-line fix; supply marks taken off by a script), fill, GDS; no sign-off run; slack figures from ECO 2's own extraction, shift setup from the shift round's",,,,52,-0.271,-3.01,1.159,,-0.006,none,"0 router violations after every route; 0 antenna nets by the ECO's own check",run_25.rst
+run-22 final,lmux,12,"make signoff of ae086b1 from the route stage: two ECO rounds, fill, GDS; whole sign-off --record -j 14 (SIGNOFF OPEN, 25 passed; open antenna, slack, clocks, electrical)",,25255,,51.8,-0.717,-14.51,,,+0.014,none,0 at sign-off (drc and routing pass); 4 antenna nets,run_22.rst
+run-24,lmux,12,"make signoff of 4e44cb9 on run-22's route stage database: two ECO rounds with detour chain removal (33 and 2 chains, 203 buffers), clock pin and recovery repair, fill, GDS; whole sign-off --record -j 14 (SIGNOFF FAIL only on the lmux:clocks row, under which nothing failed; open antenna, slack, electrical)",,25255,1554860,51.8,-0.699,-6.57,1.167,,-0.055,none,0 at sign-off (drc and routing pass); 1 antenna net,run_24.rst
+run-25,lmux,12,"flow of 284801e through global route and 2b30465 from the route stage, from an empty build folder: route stage (its first attempt stopped with GRT-0183 in the antenna repair), two ECO rounds, a shift-mode hold round (run by hand with a one-line fix; supply marks taken off by a script), fill, GDS; whole sign-off --record -j 8 from a checkout of 32b477d (SIGNOFF OPEN, 26 passed; open slack, electrical)",,25255,1555793,51.8,-0.309,-3.52,1.159,,+0.073,none,0 at sign-off (drc and routing pass); 0 antenna nets,run_25.rst

@@ -19,16 +19,16 @@ lmux,bench_workload_occupancy_pct,75
 lmux,bench_workload_peak_occupancy_blocks,278
 lmux,bench_workload_slices,20
 lmux,bench_workload_truncated_words,0
-lmux,cell_area_um2,1.55486e+06
+lmux,cell_area_um2,1.55579e+06
 lmux,core_area_um2,6.07931e+06
 lmux,die_area_um2,6.2277e+06
-lmux,excepted_endpoints,3372
+lmux,excepted_endpoints,3520
 lmux,exceptions,34
-lmux,hold_slack_ns,-0.062064
+lmux,hold_slack_ns,0.073336
 lmux,max_delays_ns,15
 lmux,period_ns,12
-lmux,power_mw,242.677
-lmux,setup_slack_ns,-0.698957
+lmux,power_mw,243.241
+lmux,setup_slack_ns,-0.309349
 lmux,synth_cells,133549
-lmux,timed_endpoints,110918
-lmux,wire_length_um,1.161e+07
+lmux,timed_endpoints,110992
+lmux,wire_length_um,1.16637e+07

@@ -99,14 +99,16 @@ stage now writes a checkpoint after its first detailed route and takes the
 clock wire rules off for its antenna repair (the first attempt stopped
 there with GRT-0183), the ECO sizes reset recovery buffers under a 0.25 ns
 margin, and a last ECO round reads the SDC in the shift mode and repairs
-hold there alone. By the ECO's own extractions, not sign-off's, the second
-round left setup at ss -0.271 ns (TNS 3.01 ns), recovery met, functional
-hold -0.006 ns at ff, 2 slew pins and no antenna net, and the shift round
-took shift hold from -0.069 to +0.076 ns at ff. The shift round ran by hand
-with a one-line fix, and a script took its dont-touch marks off the supply
-nets before fill; both fixes are in the code, and the fixed round has not
-run. The final layout and GDS exist, but no sign-off, views or own checks
-were run on them, so the recorded sign-off figures above stay run-24's.
+hold there alone. The shift round ran by hand with a one-line fix, and a
+script took its dont-touch marks off the supply nets before fill; both
+fixes are in the code, and the fixed round has not run. Its whole sign-off
+(`--record`, from a checkout of 32b477d) reads SIGNOFF OPEN, not signed
+off: 26 checks pass, antenna, recovery and hold among them, and two are
+open: setup at ss -0.309 ns on 27 endpoints (3.52 ns in all), worst the
+lane 3 word frame into segmenter 3's fair share stage, and 2 slew pins
+with 1 load pin on one buffer manager net, within 8 ps and 0.7 fF of
+their limits. `runs/signoff.csv` holds its figures. The views, the lane
+report document and the clock report figures below are still run-24's.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -122,22 +124,22 @@ Every open item stands in `signoff/pending`.
 | cells after synthesis | at most 250,000 | 133,671 in all, 125,012 logic cells | sign-off size of the gate-18 final layout (synthesis of 1430de6; run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.8% (run-22 51.8%, run-20b 51.3%) | our utilization check on the run-24 final layout (4e44cb9) |
-| setup at ss, func | slack at least 0 | -0.699 ns on 26 of 52,107 endpoints, 6.57 ns in all (open), worst `u_segmenter1/alloc_req_reg` to `u_buffer_manager/total_occupancy[9]_reg`; recovery -0.207 ns on 2 core reset endpoints (open); run-22 -0.717 ns on 71 endpoints and recovery -0.547 ns; run-20b -1.605 ns | whole sign-off of the run-24 final layout (4e44cb9, `--record`); run-22 whole sign-off (ae086b1); run-20b sign-off `--only` (e896b9d) |
-| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.06 ns ff; shift +1.17 ns ss, +2.12 ns tt, +2.46 ns ff | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
-| hold at every corner, both modes | slack at least 0 | func passes at every corner (worst +0.008 ns ff); shift -0.062 ns tt and -0.055 ns ff on one endpoint, `scan_in[4]` to `u_apb_regs/apb_prdata[12]_reg/SCD` (open), after the ECO's split of an APB clock net; run-22 passed everywhere (worst +0.014 ns) | whole sign-off of the run-24 final layout (4e44cb9, `--record`); run-22 whole sign-off (ae086b1) |
+| setup at ss, func | slack at least 0 | -0.309 ns on 27 of 52,181 endpoints, 3.519 ns in all (open), worst `u_lane_rx3/word_frame_reg` to `u_segmenter3/stage_share[6]_reg`; recovery +0.032 ns; run-24 -0.699 ns on 26 endpoints and recovery -0.207 ns; run-22 -0.717 ns | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9); run-22 whole sign-off (ae086b1) |
+| setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.06 ns ff; shift +1.16 ns ss, +2.12 ns tt, +2.46 ns ff | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
+| hold at every corner, both modes | slack at least 0 | passes in both modes at every corner (worst +0.073 ns removal and +0.074 ns hold at ff); run-24 shift -0.062 ns tt on `scan_in[4]`, which run-25's shift round repaired | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9) |
 | core clock insertion at ss | at most 4.0 ns | 4.346 ns latest register, 4.173 ns latest SRAM clock pin (open), 3.966 ns after the tree; run-22 4.339 ns, run-20b 5.38 ns, gate-18 5.02 ns, route-16 5.61 ns | our clock report on the run-24 final layout and 5_cts (4e44cb9); `runs/run_24.rst` |
 | core clock skew at ss | at most 0.7 ns derated | 1.013 ns (open), 0.733 ns after the tree; run-22 1.009 ns, run-20b 1.70 ns, gate-18 1.45 ns, route-16 1.96 ns | our clock report on the run-24 final layout and 5_cts (4e44cb9) |
-| clock pin slew at tt | at most 150 ps | passes, worst 137 ps; run-22 14 of 25,255 pins over (worst 332 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK`) | whole sign-off of the run-24 final layout (4e44cb9, `--record`); run-22 whole sign-off (ae086b1) |
+| clock pin slew at tt | at most 150 ps | passes, worst 137 ps; run-22 14 of 25,255 pins over (worst 332 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK`) | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-22 whole sign-off (ae086b1) |
 | lane capture window, spread | met at both corners, spread at most 0.6 ns | setup margins at least 1.771 ns, hold at least 0.884 ns, spread at most 0.030 ns at both corners (`doc/lane_report.rst`) | our lane report on the run-24 final layout with sign-off's extraction (4e44cb9) |
 | lane clock minus data at ss | under 0.5 ns | at most 0.212 ns | our lane report on the run-24 final layout (4e44cb9) |
-| slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (1.528 ns against 1.5 ns), no load miss (open); run-22 the same 2 pins at 1.535 ns; run-20b 157 slew and 35 load at ss | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (`u_buffer_manager/_35137_/Y` 1.502 ns against 1.497 ns, `u_buffer_manager/_35151_/A2` 1.505 ns against 1.5 ns) and 1 over the load limit (139 fF against 138.3 fF) on that net (open); run-24 2 slew pins at 1.528 ns | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9) |
 | global route overflow | none | none | run-20, 7038260 (`runs/run_20.rst`) |
-| detailed route violations | none | 0 after the route stage (run-22: 1 h 19 min on 14 threads, 23 antenna nets) and after each of run-24's ECO routes; sign-off's routing check passes | run-22 route stage (df5428b); run-24 ECO rounds (4e44cb9); whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
-| DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), 1 antenna net (open); run-22 4 antenna nets; gate-18 5,936 DRC markers, 36 antenna nets | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
-| static IR drop | at most 3% per rail | 0.06% (1.1 mV worst, on VSS); gate-18 0.061% | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
-| power at tt with the workload's activity | | 242.7 mW (SRAMs estimated from their typical view); run-22 243.0 mW; gate-18 243.7 mW | whole sign-off of the run-24 final layout (4e44cb9, `--record`) (`runs/signoff.csv`) |
+| detailed route violations | none | 0 after the route stage and after each ECO route of run-25 (route stage 65 min on 14 threads, 25 antenna nets before the ECO); sign-off's routing check passes | run-25 route stage and ECO rounds (2b30465); whole sign-off of the run-25 final layout |
+| DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), no antenna net; run-24 1 antenna net, run-22 4; gate-18 5,936 DRC markers, 36 antenna nets | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
+| static IR drop | at most 3% per rail | 0.06% (1.1 mV worst); gate-18 0.061% | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
+| power at tt with the workload's activity | | 243.2 mW (SRAMs estimated from their typical view); run-24 242.7 mW; run-22 243.0 mW | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) (`runs/signoff.csv`) |
 | RTL match of the final netlist | sign-off | passes (6 of 6) in this run and the one before; an earlier run of the same files failed on widened register arrays, which synthesis since 98a96e8 no longer makes | sign-off of the gate-18 final layout (1430de6, fill and GDS by b69be9f, `ECO_REPAIR=0`; run of 29db870); `runs/gate_18.rst` |
-| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | 25 checks pass (lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, crossings, rtl, placement, lvs, power, grid, ir, parasitics, corners, drc, exceptions, constrained, sdc, routing, macros, goals); SIGNOFF FAIL only on the clocks check's pending row, under which nothing failed (removed with this record, which leaves SIGNOFF OPEN on antenna, slack and electrical; that verdict was not printed by a run); not signed off | whole sign-off of the run-24 final layout (4e44cb9, `--record`) |
+| gate simulation, equivalence, structure, crossings, placement and the other checks | sign-off | SIGNOFF OPEN: 26 checks pass (design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals); open slack and electrical; not signed off | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
 | CI wall time | about 20 minutes | 15 min 22 s (922 s) with eight threads on an idle machine (a4cd918); 27 min 22 s (1,642 s) with four threads beside run-24's ECO rounds on 14 threads; 28 min 14 s (1,694 s) with four threads beside an ECO route, a global-route stage and a sign-off DRC run; 15 min 39 s on 503831a beside another build's routing | CI dry runs of clean clones of a4cd918, 4e44cb9, 3a5af44 and 503831a (`runs/ci_time.rst`) |
 
 Known weaknesses, found by the bench, the reviews and the layout runs:
