@@ -139,16 +139,15 @@ set average [expr {$average / $register_count}]
 set structural [expr {[lindex $mean end 0] - [lindex $mean 0 0]}]
 
 # DERATED SKEW
-# Over every pair of registers, the later one late against the earlier one early, less the derate
-# on the path they share (late minus early at their last common node). A bottom-up pass keeps, for
-# each node, its latest and earliest register below it.
+# Over every pair of sinks, register and SRAM clock pins alike, the later one late against the
+# earlier one early, less the derate on the path they share (late minus early at their last common
+# node). A bottom-up pass keeps, for each node, its latest and earliest sink below it.
 proc subtree {name} {
     global kind children times worst
-    if {[dict get $kind $name] eq "register"} {
+    if {[dict get $kind $name] in {register sram}} {
         lassign [dict get $times $name] low high
         return [list $high $name $low $name]
     }
-    if {[dict get $kind $name] ne "node"} { return {} }
     set below {}
     foreach child [dict get $children $name] {
         set result [subtree $child]
@@ -193,7 +192,7 @@ if {$sram_count} {
     lappend rows [list "SRAM pins against register mean" [expr {[lindex $sram_mean 0 0] - $average}] "" ""]
 }
 lappend rows [list "skew, structural" $structural $skew_plan ""]
-lappend rows [list "skew, derated, shared path removed" $derated "" $skew_limit]
+lappend rows [list "skew, derated, all sinks" $derated "" $skew_limit]
 
 set report [open $out w]
 set lines {}
@@ -212,7 +211,8 @@ foreach row $rows {
 lappend lines ""
 lappend lines [format "latest register   %s" [lindex $late end 1]]
 lappend lines [format "earliest register %s" [lindex $early 0 1]]
-lappend lines [format "worst skew pair   %s late, %s early" $skew_late $skew_early]
+lappend lines [format "worst skew pair   %s (%s) late, %s (%s) early" \
+    $skew_late [dict get $kind $skew_late] $skew_early [dict get $kind $skew_early]]
 foreach line [concat $lines $failures] {
     puts $line
     puts $report $line
