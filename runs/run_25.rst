@@ -187,11 +187,28 @@ functional hold that the ECO's extraction reported on the APB status
 synchronizer is not there at sign-off (+0.073 ns is the worst hold or
 removal slack). ``runs/signoff.csv`` now holds run-25's figures.
 
+Own checks
+----------
+
+``make -f checks/checks.mk checks SIGNOFF_OUT=build/signoff/lmux`` on the
+same checkout and build: 4 passed, 2 failed.
+
+- Lane report: passes at both corners, setup margins at least 1.770 ns,
+  hold at least 0.890 ns, spread at most 0.031 ns, clock minus data at most
+  0.207 ns at ss.
+- Utilization 51.8% against 68%. Scan shift (17 chains, 2,023 cycles) and
+  the four-state check pass.
+- Clock report (registers-only skew, the script of 32b477d): insertion
+  4.785 ns at the latest register and 4.182 ns at the latest SRAM clock pin,
+  derated skew 1.428 ns, all over their limits of 4.0, 4.0 and 0.7 ns; after
+  the tree 3.966 and 0.733 ns. The report that pairs every sink, SRAM pins
+  included, reads the same 1.428 ns here. Run-24 read 4.346 and 1.013 ns, so
+  the ECO rounds of run-25 (40 detour chains removed in the first) left the
+  tree later and wider.
+
 Not done
 --------
 
-- The own checks (clock report, lane report, utilization, scan, four-state)
-  and the views were not finished on this layout when this record was
-  written.
+- The views and the lane report document were not made from this layout.
 - The fixed shift round (signal port nets only, marks taken off) has not
   run; run-25's database took the same effect from a script run by hand.
