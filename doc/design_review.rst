@@ -53,9 +53,10 @@ bench runs of the RTL, and row L1 in the timing of the first routed layout.
        writes left the core on its reset map while software read back the
        programmed one, and an APB reset loaded reset values into the live map.
      - high
-     - Four-phase handshakes whose ends are reset by either reset, a copy
-       after every write and after either reset, taking effect at the next
-       close; the counter read uses its own handshake of the same kind.
+     - Four-phase handshakes whose ends are each reset by their own domain's
+       reset, the APB end dropping its requests when it sees a core reset, a
+       copy after every write and after either reset, taking effect at the
+       next close; the counter read uses its own handshake of the same kind.
      - bench runs with each reset alone in mid-traffic, both together, at the
        minimum length, in each cycle of a transfer, and an access right after
        each reset, checking the map in use against the one read back

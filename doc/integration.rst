@@ -304,11 +304,11 @@ Resets
      - what it resets
      - minimum low time
    * - ``core_rst_n``
-     - the core, each lane through its own synchronizer, and the APB ends of
+     - the core, each lane through its own synchronizer, and the core ends of
        both handshakes
      - 160 ns
    * - ``apb_rst_n``
-     - the APB registers and slave, and the core ends of both handshakes
+     - the APB registers and slave, and the APB ends of both handshakes
      - 160 ns
 
 Both resets are asserted asynchronously and released through synchronizers in

@@ -199,8 +199,8 @@ Register map
      - ``PARAMS``
      - RO
      - see fields
-     - [7:0] ``CHANNELS``, [11:8] ``SLOTS``, [15:12] write queue depth / 4 (4),
-       [23:16] ``NCH``
+     - [7:0] ``CHANNELS``, [11:8] ``SLOTS``, [23:16] ``NCH``, [31:24] write
+       queue depth per lane and bank (19 at 12 channels)
    * - 0x008
      - ``STATUS``
      - RO
@@ -245,11 +245,11 @@ The reset map sends lanes 0 and 1 to link 0 and lanes 2 and 3 to link 1, so
 channel ``c`` goes to link ``c / (2 x CHANNELS)``. Map and quota bits of
 channels from ``NCH`` upward read as zero and ignore writes. The 16-bit
 counters saturate. All status flags and counters are cleared by a core reset.
-``STATUS[9]`` follows ``core_rst_n`` through the core reset synchronizer and a
-synchronizer into the APB domain. A read sees it set from three APB cycles
-after ``core_rst_n`` falls, and clear from three APB cycles and two core cycles
-after it rises. It may read 1 in the first transfer after an APB reset, while
-its synchronizer refills. ``STATUS[3:0]`` and ``STATUS[4]`` reach the APB
+``STATUS[9]`` follows ``core_rst_n`` through the core reset synchronizer, a
+reset synchronizer in the APB domain and the status synchronizer. A read sees
+it set from three APB cycles after ``core_rst_n`` falls, and clear from five
+APB cycles after it rises. It may read 1 in the first transfer after an APB
+reset, while the status synchronizer refills. ``STATUS[3:0]`` and ``STATUS[4]`` reach the APB
 domain through synchronizers, so they lag the core by up to three APB cycles.
 
 A counter read: write ``COUNTER_SELECT``, then poll ``COUNTER_DATA`` until bit
@@ -265,8 +265,8 @@ Configuration writes (``SLICE_LENGTH``, ``WATERMARK``, ``LINK_MAPk``,
 copy. They take effect at the next close after the copy, which ends at most
 12 APB cycles after the last write. The copy that follows either reset ends at
 most 16 APB cycles after the reset ends. ``STATUS[8]`` is clear when no copy is
-under way or pending, and it reads clear from 15 APB cycles after an APB reset
-and from 12 after a core reset.
+under way or pending, and it reads clear from 13 APB cycles after an APB reset
+and from 14 after a core reset.
 
 Where requests meet
 -------------------
@@ -278,9 +278,11 @@ Where requests meet
      - requests
      - outcome
    * - data bank write port
-     - two or more lanes' queue heads in one cycle
+     - two or more lanes' queues for the bank, each holding a word, in one
+       cycle
      - round-robin over the lanes, starting after the lane that was granted
-       last; the others wait at their queue heads, so each lane's order is kept
+       last; the others wait at their queue heads; each lane's words for one
+       bank are written in order, and words for different banks in any order
    * - data bank read port
      - both framers in one cycle
      - a request that lost in the previous cycle wins; otherwise framer ``p``
@@ -304,7 +306,7 @@ Where requests meet
      - alternate cycles, framer 0 on even cycles
    * - free map
      - four lanes taking blocks in one cycle
-     - each lane takes at most one block, from the group offers in an order
+     - each lane takes at most one block, from the four offers in an order
        that rotates every cycle
    * - free map
      - a block freed and allocated in one cycle
@@ -338,9 +340,11 @@ Where requests meet
      - a write into a full FIFO
      - the word is dropped and the lane's overflow flag is set
    * - write queue
-     - a word into a full queue
-     - the word is dropped and the overflow flag is set; this is an error,
-       since the depth is chosen so that it never happens
+     - a half word that would complete a bank word for a queue with no room
+     - the half word is dropped and its microslice is truncated and counts
+       the loss, as in Truncation, and the overflow flag (``STATUS[4]``) is
+       set; this is an error, since the depth is chosen so that it never
+       happens
    * - APB
      - a transfer while ``apb_rst_done`` is low
      - not allowed; a write is lost and a read returns zero

@@ -46,7 +46,7 @@ first synthesis. With the delay-driven mapping the block gave 132,873 cells at
 12 channels, 151,951 at 16 and 171,483 at 20 (runs/synth_channels.rst), so 12
 is the nearest. The count is far above the estimate because the largest units
 do not scale with the channel count: the free map, the link table and its
-write queues in the buffer manager, the four 16-entry write queues, and the
+write queues in the buffer manager, the write queues, and the
 per-channel read state of both framers. Mappings with fewer, larger cells
 gave 115,932 and 85,875 cells for the same 1.0 mm2 of cell area, but lost 1.75
 ns and over 6 ns of placed slack (runs/place_12ch.rst), so the flow keeps the
@@ -115,19 +115,32 @@ Block allocation and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Free blocks are kept in a 512-bit free map. The map is split into four groups
-by the two low bits of the block number. Each group holds an offer and a spare,
-its lowest free blocks, which leave the map when they are loaded. The map loads
-a block whenever the spare is empty, so it never waits for the requests of the
-cycle. Each group offers one block in every cycle, so up to four blocks are
-handed out per cycle, one to each lane at most. Both the order of the groups
-and the order of the lanes rotate, the lanes once every four cycles, which
-keeps the groups equally used and spreads the bank offsets. With the groups in
-a fixed order, group 0 ran empty first and lanes were left with no block in
-hand at 290 of 512 blocks.
+by the two low bits of the block number, which become the bank offset of a
+chain that starts in the block. Each group is searched in 16 units of eight
+blocks, and each unit gives its lowest free block. The first four units of a
+group that hold a free block are the group's levels.
+
+The lanes take their blocks from four offers, and each offer has a spare
+behind it. Both are registers. An offer is loaded from its spare when it is
+empty or taken. Spare k is loaded from the first level of group k, so the
+offers carry the four bank offsets whenever every group holds a free block. A
+spare whose group is empty borrows a deeper level of another group. The i-th
+such spare takes the i-th deeper level in the order of levels and then groups,
+so no level feeds two spares. An empty spare takes its block out of the map in
+every cycle in which the map has one for it. If the offer is loaded in the same
+cycle, the block goes to the offer and the spare stays empty. The map and its
+search thus depend on registers alone, and the requests of the cycle only
+decide whether the block goes to the offer or to the spare.
+
+The k-th requesting lane takes the k-th valid offer, one block per lane and
+cycle at most. The order of the offers and the order of the lanes rotate
+every cycle, and the lanes step once more every four cycles, so a lane does
+not always meet the same offer.
 
 Each lane keeps up to three blocks in hand, taken in advance from the offers,
-so that a half word that needs a new block never waits for the allocator.
-Blocks in hand count as occupied.
+so that a half word that needs a new block does not wait for the allocator. A
+lane requests a block whenever its hand and its grant in flight hold fewer
+than three blocks. Blocks in hand count as occupied.
 
 A block is allocated when the first half word that needs it arrives: the first
 half word of a microslice, and every eighth after it. A block is freed when the
@@ -135,6 +148,34 @@ framer has read its last word, and it can be offered again from the second
 cycle after that. Total occupancy is the number of blocks handed to the lanes
 and not yet freed. The offers and spares, up to eight blocks, are neither in
 the map nor counted.
+
+The allocation grants every request of a cycle when at least four units held
+a free block in the map in the cycle before. A group then has one level for
+each unit with a free block, up to four, and the groups have at least four
+levels together. Each group's first level feeds its own spare and the deeper
+levels feed the spares of the empty groups, so every spare has a source, and
+every offer that is loaded receives a block from its spare or from that
+source. All four offers are then valid.
+
+A request is refused only when an offer is empty. That offer was loaded in the
+cycle before while its spare was empty and had no source, so fewer than four
+units held a free block, and at least 61 units, 488 blocks, were out of the
+map. Of these, at most three were in the other spares and at most three in
+offers that were not taken. All others were counted in total occupancy in the
+next cycle, less at most two blocks freed per cycle. A request is therefore
+refused only in a cycle in which total occupancy is 480 blocks or more,
+however the free blocks are spread over the groups.
+
+A lane whose requests are all granted has a block in hand whenever a half
+word needs one, from the fourth cycle after reset. Its hand and its grant in
+flight never hold fewer than two blocks together, because the lane takes at
+most one block per cycle and requests again as soon as they hold fewer than
+three. A microslice is thus truncated for an empty hand only after a refusal,
+when total occupancy has reached 480 blocks, which is above the default
+watermark of 476. Once requests are granted again, the hand and its grant in
+flight gain a block in every cycle in which the lane takes none. With a
+watermark above 480, a lane can find its hand empty below the watermark when
+the free blocks lie in fewer than four units.
 
 We free blocks as they are read, not a whole slice at a time, because the
 whole-slice budget does not hold. If a slice is still being sent at the next
@@ -156,7 +197,9 @@ whether the microslice may grow. With ``free = 512 - total occupancy``:
 - the microslice is truncated if the lane has no block in hand;
 - it is also truncated if total occupancy is at least the watermark and the
   channel's occupancy is at least its fair share, ``(free x quota(c)) / 8``
-  rounded down.
+  rounded down;
+- it is also truncated if the half word would complete a bank word for a
+  write queue without room (see Write path), which the queue depth rules out.
 
 Total occupancy reaches the decision three cycles after the free map, and a
 block that the same channel took in the previous cycle is counted at once. A truncated microslice keeps the words that it has stored, sets
@@ -178,61 +221,98 @@ The write path takes these core cycles:
    decision, which each channel makes from its own state, then channel state
    lookup and packing. A completed word with its bank and row is pushed to the
    lane's write queue.
-#. ``write_xbar``: the push register at the queue holds the word, which enters
-   the queue, or its head register when the queue is empty.
-#. ``write_xbar``: each data bank grants one of the queue heads that target it,
-   round-robin over the four lanes, starting after the lane granted last, and
-   loads its bank write register. The granted queue pops in the same cycle.
+#. ``write_xbar``: the push register at the queues holds the word, which
+   enters the lane's queue for the word's bank, or that queue's head register
+   when the queue is empty.
+#. ``write_xbar``: each data bank grants one of the four lanes whose queue for
+   that bank holds a word, round-robin over the lanes, starting after the lane
+   granted last, and loads its bank write register. The granted queue pops in
+   the same cycle.
 #. The SRAM writes on port 0.
 
 The push register gives the segmenter's packing and the wire to the queue a
-cycle of their own. The grant is computed at every lane's queue, to pop, and at
-every bank, to select the head data. Each queue and each bank keeps its own
-copy of the bank requests of the four heads and of the four round-robin
-pointers. The request copies are loaded in every cycle from the next head of
-each queue, so all eight copies give the same grant in the same cycle, and the
-order is that of a single arbiter. A cycle thus carries one wire along the
-strip at most, either a next request on its way to the copies or the head data
-on its way to a bank, beside the grant that the bank computes there. The copies
-are kept as separate registers in synthesis, and an assertion checks in
-simulation that they agree.
+cycle of their own. The grant is computed at every lane's queues, to pop, and at every bank, to
+select the head data. Each lane and each bank keeps its own copy of the
+requests of the sixteen queue heads and of the four round-robin pointers. The
+request copies are loaded in every cycle from the next head of each queue, so
+all eight copies give the same grant in the same cycle, and the order is that
+of a single arbiter. A cycle thus carries one wire along the strip at most,
+either a next request on its way to the copies or the head data on its way to
+a bank, beside the grant that the bank computes there. The copies are kept as
+separate registers in synthesis, and an assertion checks in simulation that
+they agree.
 
-Each lane has its own write queue of 16 entries, the head register and 15
-behind it. The segmenter never stalls: it takes one lane word in every cycle
-in which the FIFO has one. A word that finds its queue full as it leaves the
-push register is lost and sets a sticky error flag. The push register delays
-the words of all four lanes by the same cycle, so for the same pushes each
-queue holds what it held without the register, one cycle later, and a word is
-lost only where it would have been lost before. The in-step cases at 100%
-occupancy queue at most one entry, because the bank offsets spread them. The
-depth is set by random channel mixes instead, where head-of-line blocking at
-the banks queued up to 13 entries at 16 channels and 14 at 20 channels over
-100,000 cycles in the unit simulation of the write path.
+Each lane has one write queue per bank, a head register and the entries
+behind it, so a word waits only behind earlier words of its lane for the same
+bank. Words of one lane for different banks go to different rows, so their
+order does not matter. The depth of each queue, head register included, is
+``ceil(5 x CHANNELS / 4) + 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHANNELS``
+     - 12
+     - 16
+     - 20
+   * - entries per queue
+     - 19
+     - 24
+     - 29
+
+The depth follows from a bound on the words that one queue can gather while
+it is never empty:
+
+- A queue that holds a word requests its bank in every cycle, and the
+  round-robin grants it at least once in every four cycles, whatever the
+  other lanes do.
+- A lane pushes at most one word per cycle, live or padded. The words of a
+  microslice go round the four banks, so the words of one channel for one bank
+  are eight half words apart.
+- In a stretch of ``T`` cycles, each channel can therefore add at most one
+  word for the bank that costs the stretch a single cycle (its second half
+  word, or a padded word), and after a close one more, the first word of its
+  new microslice, that costs two. Every further word of the channel for that
+  bank costs eight cycles, in which the queue is granted twice.
+- With ``x`` cheap words and ``y`` first words, the queue grows by at most
+  ``x + y - (x + 2y) / 4``, which is ``5 x CHANNELS / 4`` at most. A second
+  close comes at least 128 cycles later, and up to 20 channels the queue
+  loses more in those cycles than the second close can add.
+
+The depth adds the word in the push register, the two words that the room
+check below cannot yet see, and one word of margin. No lane input can
+therefore fill a queue.
+
+The segmenter never stalls. It takes one lane word in every cycle in which
+the FIFO has one. The write crossbar tells each segmenter, per bank, whether
+two more words fit, counting every word pushed up to that cycle and no later
+pop. The segmenter registers this room once more, so that the wire from the
+queues takes no part in its block decision, and then at most two of its words
+are not yet counted. A half word that would complete
+a bank word for a queue with no room is dropped instead, and its microslice
+is truncated as in Truncation, so the word is never written and the frame
+carries the truncation flag and the loss. The refusal also sets the sticky
+write queue error flag (``STATUS[4]``), since the depth is chosen so that it
+never happens. An assertion checks in simulation that no queue exceeds its
+depth.
 
 At a close each segmenter copies every channel's descriptor fields (start,
 length, truncation flag) and its pending half word, with that word's bank and
-row, into a shadow set, and clears the live set for the new slice. The pending
-half words are then written, padded, through the queue in cycles in which the
-live traffic pushes no word and ``wq_free`` is at least 2. ``wq_free`` counts
-the push register as taken, so it is 15 less the queue entries, and zero for a
-full queue. A padded word thus finds room, and so does a live word in the next
-cycle. After the last padded word, and once the link table writes of the
-closed slice are done, the lane's close token enters the queue. A token needs
-no bank write and pops when it reaches the head.
+row, into a shadow set, and clears the live set for the new slice. The
+pending half words are then written, padded, through the queues in cycles in
+which the live traffic pushes no word and the queue of the padded word's bank
+has room for three words. A padded word thus finds room, and so does a live
+word for the same bank in the next cycle. The padded words are counted in the
+bound above. After the last padded word, and once the link table writes of
+the closed slice are done, the lane's close token enters the push register.
 
-The queue depth covers the padded words on top of the worst in-step traffic.
-A padded word is pushed only while the queue holds at most 13 entries, so with
-a live word in the push register and another one in the next cycle the queue
-reaches 16 entries at most, and padded words never cause a loss. A lane has at
-most ``CHANNELS`` padded words at a close. At 12 channels the one live entry of
-the in-step cases and all 12 padded words take 13 entries, so no padded word
-waits. At 16 and 20 channels the last ones can wait for the queue to drain.
-In ``make bench`` on this RTL, with a count of the queue entries bound into the
-bench build (not kept), the queues held at most one entry in ``instep`` and
-five in ``hot``, two and five words with the push register, and 11 entries at
-most in any run (``remap``). Every run gave the same queue peaks, and the same
-link words in the same cycles, as the RTL of commit 70e93cf, which has neither
-the push register nor the copies.
+A token takes no queue entry. It keeps, for each bank, the number of words
+that its lane pushed before it and that are not yet granted, and counts them
+down as they pop. The token is seen in the cycle in which the last of them is
+granted, or at once when there are none, which is a cycle before that word is
+written and makes up for the cycle of the push register. Each lane keeps two
+tokens at most, since a slice is closed only while at most one other is not
+yet complete.
 
 Descriptor tables
 ~~~~~~~~~~~~~~~~~
@@ -260,7 +340,7 @@ at most at 20 channels, which is well inside the 128-cycle minimum spacing of
 closes. The shadow sets are free once the writer is done and every lane has
 pushed its close token. The token waits for the lane's link writes, which
 take at most 64 cycles after the close at 16 channels and 80 at 20. A slice is complete when its writer is
-done and the close tokens of all four lanes have reached their queue heads.
+done and the close tokens of all four lanes have been seen.
 
 Link frame
 ~~~~~~~~~~
@@ -494,17 +574,27 @@ holds every reset inactive.
      - what it resets
      - minimum low time
    * - ``core_rst_n``
-     - the core; through one reset synchronizer per lane, each lane; the APB
-       ends of both handshakes, through a reset synchronizer in the APB domain
+     - the core, the core ends of both handshakes; through one reset
+       synchronizer per lane, each lane; through a reset synchronizer in the
+       APB domain, the record of a core reset that ``STATUS[9]`` shows
      - 160 ns
    * - ``apb_rst_n``
-     - the APB registers and slave; the core ends of both handshakes, through
-       a reset synchronizer in the core domain
+     - the APB registers and slave, the APB ends of both handshakes
      - 160 ns
 
 The minimum of 160 ns is four APB cycles. Each reset asserts every flop that
 it reaches at once, and the length lets the slowest clock of the domains that
 it reaches see it for two full cycles.
+
+Each reset clears only its own domain's registers, so a reset of one domain
+never changes an enable or a data input of the other domain between two of
+its clock edges, and never tears a register there. The APB end of both
+handshakes learns of a core reset through its reset synchronizer. It then
+drops both requests, so a counter read under way returns zero with bit 31
+set, and it starts a copy once the core is seen out of reset. Because the
+core reset lasts at least 160 ns, the core end, which the core reset clears,
+never takes a request raised before that reset. After an APB reset the core
+end sees the request fall and finishes the handshake on its own.
 
 A core reset alone empties the buffer, drops the slices in flight (a frame in
 progress stops, and ``linkN_valid`` is low until the next frame), clears the
@@ -578,7 +668,7 @@ Units
    * - ``write_xbar``
      - 1
      - core
-     - per-lane write queues, per-bank round-robin write grant, bank write
+     - write queues per lane and bank, per-bank round-robin write grant, bank write
        registers, descriptor writer, slice completion
    * - ``read_xbar``
      - 1
@@ -681,9 +771,10 @@ All signals are on ``core_clk``. Indices ``L`` are lanes, ``f`` framers.
        and the result is valid in the next cycle, after an 8:1 multiplexer
        behind the read register; both framers see the last read
    * - ``wq_push``, ``wq_token``, ``wq_bank[1:0]``, ``wq_row[8:0]``,
-       ``wq_data[31:0]``, ``wq_free[4:0]``
-     - segmenter L to the push register of its write queue, and free entries
-       back (registered)
+       ``wq_data[31:0]``, ``wq_room[3:0]``, ``wq_spare[3:0]``, ``wq_refused``
+     - segmenter L to the push register of its write queues, and per bank
+       room for two and for three more words back (registered), and a refused
+       word to the status flag
      - write queue input; a token carries no data
    * - ``shadow_index[6:0]``, ``shadow_data[24:0]``
      - write_xbar to segmenter L, from an index counter of its own for each

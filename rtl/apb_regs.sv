@@ -16,7 +16,6 @@ module apb_regs #(
   // CORE CLOCK AND RESET
   input  logic                    core_clk,
   input  logic                    core_rst_n,
-  input  logic                    scan_mode,
 
   // STATUS
   input  logic [3:0]              lane_overflow,
@@ -40,7 +39,7 @@ module apb_regs #(
 
   localparam int NCH = 4 * CHANNELS;
   localparam int SLOTS = 256 / NCH;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = (5 * CHANNELS + 3) / 4 + 4;   // write queue per lane and bank
   localparam logic [31:0] BLOCK_ID = 32'h4C4D5801;
   localparam logic [15:0] RESET_SLICE_LENGTH = 16'd512;
   localparam logic [8:0] RESET_WATERMARK = 9'd476;
@@ -54,31 +53,6 @@ module apb_regs #(
   endfunction
 
   localparam logic [NCH-1:0] RESET_MAP = reset_map();
-
-  // ------------------------------------------------------------------
-  // HANDSHAKE RESETS
-  // ------------------------------------------------------------------
-
-  logic apb_handshake_rst_n;
-  logic core_handshake_rst_n;
-  logic either_rst_n;
-
-  // Either reset clears both ends of both handshakes, released in each domain by its own synchronizer
-  assign either_rst_n = apb_rst_n & core_rst_n;
-
-  reset_sync u_apb_handshake_reset (
-    .clk         (apb_clk),
-    .async_rst_n (either_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (apb_handshake_rst_n)
-  );
-
-  reset_sync u_core_handshake_reset (
-    .clk         (core_clk),
-    .async_rst_n (either_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (core_handshake_rst_n)
-  );
 
   // ------------------------------------------------------------------
   // APB TRANSFER
@@ -147,10 +121,21 @@ module apb_regs #(
 
   logic [5:0] status_core;
   logic [5:0] status_apb;
+  logic       core_reset_seen_n;
   logic       core_in_reset;
   logic       copy_busy;
 
-  assign status_core = {!core_rst_n, queue_overflow, lane_overflow};
+  // A core reset shorter than an APB cycle, as scan_mode can make, is caught here, so a copy still follows it.
+  // scan_mode stays off at this instance, because its input is already held off in scan mode and masking the
+  // output as well would hide such a pulse.
+  reset_sync u_core_reset_seen (
+    .clk         (apb_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (1'b0),
+    .rst_n       (core_reset_seen_n)
+  );
+
+  assign status_core = {!core_reset_seen_n, queue_overflow, lane_overflow};
 
   sync_bits #(
     .WIDTH       (6),
@@ -173,33 +158,32 @@ module apb_regs #(
   logic             cfg_ack_apb;
   logic             cfg_req_core;
   logic             copy_pending;
-  logic             copy_armed;
   logic             copy_start;
   logic [15:0]      snapshot_slice_length;
   logic [8:0]       snapshot_watermark;
   logic [NCH-1:0]   snapshot_map;
   logic [4*NCH-1:0] snapshot_quota;
 
-  assign copy_start = copy_pending && !cfg_req && !cfg_ack_apb;
-  assign copy_busy = copy_pending || cfg_req || cfg_ack_apb || !copy_armed;
+  assign copy_start = copy_pending && !cfg_req && !cfg_ack_apb && !core_in_reset;
+  assign copy_busy = copy_pending || cfg_req || cfg_ack_apb;
 
-  // The first cycle out of either reset arms a copy, so the core always ends up with what software reads back.
-  // Until then the copy counts as pending, so STATUS does not report it done while a reset is still clearing.
-  always_ff @(posedge apb_clk or negedge apb_handshake_rst_n) begin
-    if (!apb_handshake_rst_n) begin
-      copy_armed <= 1'b0;
-      copy_pending <= 1'b0;
+  // Each end of a handshake is cleared by its own reset alone, so the other reset never moves an
+  // enable here. A core reset is seen through the status synchronizer, and its minimum length lets
+  // this end drop both requests before the core leaves it, so the core never takes a request from
+  // before its reset. A copy is pending out of an APB reset and all through a core reset.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      copy_pending <= 1'b1;
       cfg_req <= 1'b0;
     end else begin
-      copy_armed <= 1'b1;
-      if (config_write || !copy_armed) begin
+      if (config_write || core_in_reset) begin
         copy_pending <= 1'b1;
       end else if (copy_start) begin
         copy_pending <= 1'b0;
       end
       if (copy_start) begin
         cfg_req <= 1'b1;
-      end else if (cfg_ack_apb) begin
+      end else if (cfg_ack_apb || core_in_reset) begin
         cfg_req <= 1'b0;
       end
     end
@@ -217,7 +201,7 @@ module apb_regs #(
 
   sync_bits u_ack_sync (
     .clk      (apb_clk),
-    .rst_n    (apb_handshake_rst_n),
+    .rst_n    (apb_rst_n),
     .async_in (cfg_ack),
     .sync_out (cfg_ack_apb)
   );
@@ -234,15 +218,15 @@ module apb_regs #(
 
   sync_bits u_req_sync (
     .clk      (core_clk),
-    .rst_n    (core_handshake_rst_n),
+    .rst_n    (core_rst_n),
     .async_in (cfg_req),
     .sync_out (cfg_req_core)
   );
 
   assign copy_take = cfg_req_core && !cfg_ack;
 
-  always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
       if (copy_take) begin
@@ -307,7 +291,7 @@ module apb_regs #(
       counter_data <= '0;
       count_outstanding <= 1'b0;
       count_drop <= 1'b0;
-      count_request_index <= '0;
+      cnt_req <= 1'b0;
     end else begin
       if (write_select) begin
         counter_select <= apb_pwdata[6:0];
@@ -322,27 +306,24 @@ module apb_regs #(
         count_outstanding <= 1'b0;
       end
       if (count_start) begin
-        count_request_index <= counter_select;
         count_drop <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge apb_clk or negedge apb_handshake_rst_n) begin
-    if (!apb_handshake_rst_n) begin
-      cnt_req <= 1'b0;
-    end else begin
-      if (count_start) begin
         cnt_req <= 1'b1;
-      end else if (cnt_ack_apb) begin
+      end else if (cnt_ack_apb || core_in_reset) begin
         cnt_req <= 1'b0;
       end
     end
   end
 
+  // The index has no reset, so an APB reset cannot change it while the core takes it
+  always_ff @(posedge apb_clk) begin
+    if (count_start) begin
+      count_request_index <= counter_select;
+    end
+  end
+
   sync_bits u_cnt_ack_sync (
     .clk      (apb_clk),
-    .rst_n    (apb_handshake_rst_n),
+    .rst_n    (apb_rst_n),
     .async_in (cnt_ack),
     .sync_out (cnt_ack_apb)
   );
@@ -352,11 +333,12 @@ module apb_regs #(
   // ------------------------------------------------------------------
 
   logic [1:0]  count_step;
+  logic        count_capture;
   logic [25:0] count_value;
 
   sync_bits u_cnt_req_sync (
     .clk      (core_clk),
-    .rst_n    (core_handshake_rst_n),
+    .rst_n    (core_rst_n),
     .async_in (cnt_req),
     .sync_out (cnt_req_core)
   );
@@ -373,9 +355,11 @@ module apb_regs #(
     end
   end
 
+  assign count_capture = cnt_req_core && !cnt_ack && (count_step == 2'd2);
+
   // The index is registered here and given one cycle to settle at the lanes before the capture
-  always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cnt_ack <= 1'b0;
       count_step <= '0;
       cnt_index <= '0;
@@ -396,7 +380,7 @@ module apb_regs #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (cnt_req_core && !cnt_ack && (count_step == 2'd2)) begin
+    if (count_capture) begin
       count_hold <= count_value;
     end
   end
@@ -418,7 +402,7 @@ module apb_regs #(
       read_word = BLOCK_ID;
     end
     if (word_index == 10'h001) begin
-      read_word = {8'd0, 8'(NCH), 4'(QUEUE_DEPTH / 4), 4'(SLOTS), 8'(CHANNELS)};
+      read_word = {8'(QUEUE_DEPTH), 8'(NCH), 4'd0, 4'(SLOTS), 8'(CHANNELS)};
     end
     if (word_index == 10'h002) begin
       read_word = {22'd0, core_in_reset, copy_busy, 3'd0, status_apb[4:0]};
@@ -453,6 +437,40 @@ module apb_regs #(
     end else if (setup_read) begin
       apb_prdata <= apb_rst_done ? read_word : '0;
     end
+  end
+
+  // ------------------------------------------------------------------
+  // RESET CROSSING CHECKS
+  // ------------------------------------------------------------------
+
+  // An enable that the other domain's reset moves between two clock edges tears the registers behind
+  // it, which two-state simulation does not show. Each check fails when such a reset asserts in a step
+  // without an edge of the enable's clock and the enable changes in that step.
+
+  // Core enables
+  always_comb begin
+    assert (apb_rst_n || !$sampled(apb_rst_n) || !core_rst_n || (core_clk && !$sampled(core_clk))
+            || (copy_take == $sampled(copy_take)))
+      else $error("configuration copy enable changed by the APB reset");
+    assert (apb_rst_n || !$sampled(apb_rst_n) || !core_rst_n || (core_clk && !$sampled(core_clk))
+            || (count_capture == $sampled(count_capture)))
+      else $error("counter capture enable changed by the APB reset");
+  end
+
+  // APB enables
+  always_comb begin
+    assert (core_rst_n || !$sampled(core_rst_n) || !apb_rst_n || (apb_clk && !$sampled(apb_clk))
+            || (copy_start == $sampled(copy_start)))
+      else $error("configuration snapshot enable changed by the core reset");
+    assert (core_rst_n || !$sampled(core_rst_n) || !apb_rst_n || (apb_clk && !$sampled(apb_clk))
+            || (copy_busy == $sampled(copy_busy)))
+      else $error("copy status read changed by the core reset");
+    assert (core_rst_n || !$sampled(core_rst_n) || !apb_rst_n || (apb_clk && !$sampled(apb_clk))
+            || ({cnt_req, cnt_ack_apb} == $sampled({cnt_req, cnt_ack_apb})))
+      else $error("counter request changed by the core reset");
+    assert (core_rst_n || !$sampled(core_rst_n) || !apb_rst_n || (apb_clk && !$sampled(apb_clk))
+            || (count_end == $sampled(count_end)))
+      else $error("counter data enable changed by the core reset");
   end
 
 endmodule

@@ -38,31 +38,51 @@ module buffer_manager (
   localparam int BLOCKS = 512;
   localparam int QUEUE_DEPTH = 16;
 
-  // FREE MAP AND OFFERS
-  // Each group holds its offer and a spare, both taken out of the map in advance. The map gives
-  // its lowest free block whenever the spare is empty, so the map and its priority encoder
-  // depend on registers alone and never on the requests of the cycle.
-  logic [GROUPS-1:0][GROUP_BLOCKS-1:0] free_map;
-  logic [GROUPS-1:0][GROUP_BLOCKS-1:0] lowest_free;
-  logic [GROUPS-1:0][GROUP_BLOCKS-1:0] released;
-  logic [GROUPS-1:0][6:0]              lowest_index;
-  logic [GROUPS-1:0]                   map_any;
-  logic [GROUPS-1:0]                   offer_valid;
-  logic [GROUPS-1:0][6:0]              offer_index;
-  logic [GROUPS-1:0]                   spare_valid;
-  logic [GROUPS-1:0][6:0]              spare_index;
-  logic [GROUPS-1:0]                   offer_taken;
-  logic [GROUPS-1:0]                   offer_load;
+  // FREE MAP
+  // Each group of the map is searched in units of eight blocks, and every unit gives its lowest
+  // free block. The first four units of a group that hold a free block are its levels, so that
+  // one group alone can hand out a block to each lane in a cycle.
+  localparam int UNIT_BLOCKS = 8;
+  localparam int UNIT_BITS = $clog2(UNIT_BLOCKS);
+  localparam int UNITS = GROUP_BLOCKS / UNIT_BLOCKS;
+  localparam int LEVELS = 4;
+
+  logic [GROUPS-1:0][GROUP_BLOCKS-1:0]           free_map;
+  logic [GROUPS-1:0][GROUP_BLOCKS-1:0]           released;
+  logic [GROUPS-1:0][GROUP_BLOCKS-1:0]           removed;
+  logic [GROUPS-1:0][UNITS-1:0][UNIT_BLOCKS-1:0] unit_lowest;
+  logic [GROUPS-1:0][UNITS-1:0][UNIT_BITS-1:0]   unit_index;
+  logic [GROUPS-1:0][UNITS-1:0]                  unit_any;
+  logic [GROUPS-1:0][UNITS-1:0][2:0]             unit_level;
+  logic [GROUPS-1:0][2:0]                        unit_count;
+  logic [GROUPS-1:0][LEVELS-1:0]                 level_valid;
+  logic [GROUPS-1:0][LEVELS-1:0][6:0]            level_index;
+  logic [GROUPS-1:0][LEVELS-1:0]                 level_taken;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      lowest_free[g] = free_map[g] & (~free_map[g] + 1'b1);
-      lowest_index[g] = '0;
-      for (int j = 0; j < GROUP_BLOCKS; j++) begin
-        lowest_index[g] = lowest_index[g] | ({7{lowest_free[g][j]}} & 7'(j));
+      unit_count[g] = '0;
+      for (int u = 0; u < UNITS; u++) begin
+        unit_lowest[g][u] = free_map[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] & (~free_map[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] + 1'b1);
+        unit_index[g][u] = '0;
+        for (int j = 0; j < UNIT_BLOCKS; j++) begin
+          unit_index[g][u] = unit_index[g][u] | ({UNIT_BITS{unit_lowest[g][u][j]}} & UNIT_BITS'(j));
+        end
+        unit_any[g][u] = |free_map[g][UNIT_BLOCKS*u +: UNIT_BLOCKS];
+        unit_level[g][u] = unit_count[g];
+        if (unit_any[g][u] && unit_count[g] < 3'(LEVELS)) begin
+          unit_count[g] = unit_count[g] + 3'd1;
+        end
       end
-      map_any[g] = |free_map[g];
-      offer_load[g] = !offer_valid[g] || offer_taken[g];
+      for (int l = 0; l < LEVELS; l++) begin
+        level_valid[g][l] = unit_count[g] > 3'(l);
+        level_index[g][l] = '0;
+        for (int u = 0; u < UNITS; u++) begin
+          if (unit_any[g][u] && unit_level[g][u] == 3'(l)) begin
+            level_index[g][l] = level_index[g][l] | {(7-UNIT_BITS)'(u), unit_index[g][u]};
+          end
+        end
+      end
     end
   end
 
@@ -79,59 +99,143 @@ module buffer_manager (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_map <= '1;
-      offer_valid <= '0;
-      offer_index <= '0;
-      spare_valid <= '0;
-      spare_index <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (offer_load[g]) begin
-          offer_valid[g] <= spare_valid[g] || map_any[g];
-          offer_index[g] <= spare_valid[g] ? spare_index[g] : lowest_index[g];
-        end
-        spare_valid[g] <= !offer_load[g] && (spare_valid[g] || map_any[g]);
-        if (!spare_valid[g]) begin
-          spare_index[g] <= lowest_index[g];
-          free_map[g] <= (free_map[g] & ~lowest_free[g]) | released[g];
-        end else begin
-          free_map[g] <= free_map[g] | released[g];
+  // A block leaves the map when an empty spare takes it, so the map's next value and the search
+  // depend on registers alone and never on the requests of the cycle.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int u = 0; u < UNITS; u++) begin
+        removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = '0;
+        if (unit_any[g][u] && unit_level[g][u] < 3'(LEVELS) && level_taken[g][unit_level[g][u][1:0]]) begin
+          removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = unit_lowest[g][u];
         end
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      free_map <= (free_map & ~removed) | released;
+    end
+  end
+
+  // SPARE SOURCES
+  // Spare k is loaded from the first level of group k. A spare whose group has no free block
+  // borrows a deeper level of another group, the i-th borrowing spare taking the i-th deeper
+  // level in the order of levels and then groups, so that no level feeds two spares.
+  localparam int DEEPER = (LEVELS - 1) * GROUPS;
+
+  logic [DEEPER-1:0]                         deeper_valid;
+  logic [DEEPER-1:0][3:0]                    deeper_rank;
+  logic [3:0]                                deeper_count;
+  logic [GROUPS-1:0][3:0]                    borrow_rank;
+  logic [3:0]                                borrow_count;
+  logic [GROUPS-1:0]                         source_valid;
+  logic [GROUPS-1:0][8:0]                    source_block;
+  logic [GROUPS-1:0][GROUPS-1:0][LEVELS-1:0] source_pick;   // group and level that feed each spare
+  logic [GROUPS-1:0]                         spare_valid;
+  logic [GROUPS-1:0][8:0]                    spare_block;
+  logic [GROUPS-1:0]                         offer_valid;
+  logic [GROUPS-1:0][8:0]                    offer_block;
+  logic [GROUPS-1:0]                         offer_taken;
+  logic [GROUPS-1:0]                         offer_load;
+
+  always_comb begin
+    deeper_count = '0;
+    for (int d = 0; d < DEEPER; d++) begin
+      deeper_valid[d] = level_valid[d % GROUPS][1 + d / GROUPS];
+      deeper_rank[d] = deeper_count;
+      deeper_count = deeper_count + 4'(deeper_valid[d]);
+    end
+    borrow_count = '0;
+    for (int k = 0; k < GROUPS; k++) begin
+      borrow_rank[k] = borrow_count;
+      borrow_count = borrow_count + 4'(!level_valid[k][0]);
+    end
+    for (int k = 0; k < GROUPS; k++) begin
+      source_pick[k] = '0;
+      if (level_valid[k][0]) begin
+        source_pick[k][k][0] = 1'b1;
+      end else begin
+        for (int d = 0; d < DEEPER; d++) begin
+          if (deeper_valid[d] && deeper_rank[d] == borrow_rank[k]) begin
+            source_pick[k][d % GROUPS][1 + d / GROUPS] = 1'b1;
+          end
+        end
+      end
+      source_valid[k] = |source_pick[k];
+      source_block[k] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int l = 0; l < LEVELS; l++) begin
+          source_block[k] = source_block[k] | ({9{source_pick[k][g][l]}} & {level_index[g][l], 2'(g)});
+        end
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < LEVELS; l++) begin
+        level_taken[g][l] = 1'b0;
+        for (int k = 0; k < GROUPS; k++) begin
+          level_taken[g][l] = level_taken[g][l] | (!spare_valid[k] && source_pick[k][g][l]);
+        end
+      end
+    end
+  end
+
+  // OFFERS AND SPARES
+  // A taken or empty offer is loaded from its spare. When the spare is empty, the block that the
+  // spare takes from the map goes to the offer instead, so the offer waits for no extra cycle.
+  assign offer_load = ~offer_valid | offer_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      offer_block <= '0;
+      spare_valid <= '0;
+      spare_block <= '0;
+    end else begin
+      for (int k = 0; k < GROUPS; k++) begin
+        if (offer_load[k]) begin
+          offer_valid[k] <= spare_valid[k] || source_valid[k];
+          offer_block[k] <= spare_valid[k] ? spare_block[k] : source_block[k];
+        end
+        if (!spare_valid[k]) begin
+          spare_block[k] <= source_block[k];
+        end
+        spare_valid[k] <= !offer_load[k] && (spare_valid[k] || source_valid[k]);
+      end
+    end
+  end
+
   // OFFER ASSIGNMENT
-  // The k-th requesting lane takes the k-th offering group. Both orders rotate every cycle, and
-  // the lane order also steps once per round, so that a lane does not always meet the same group.
+  // The k-th requesting lane takes the k-th valid offer. Both orders rotate every cycle, and the
+  // lane order also steps once per round, so that a lane does not always meet the same offer.
   // The offers are ranked from registers alone, and a request only picks its rank.
   logic [3:0]             rotation;
-  logic [1:0]             group_start;
+  logic [1:0]             offer_start;
   logic [1:0]             lane_start;
-  logic [GROUPS-1:0][2:0] group_rank;
-  logic [2:0]             group_count;
+  logic [GROUPS-1:0][2:0] offer_rank;
+  logic [2:0]             offer_count;
   logic [GROUPS-1:0][8:0] rank_block;
   logic [LANES-1:0][2:0]  lane_rank;
   logic [2:0]             lane_count;
   logic [LANES-1:0]       grant_now;
 
-  assign group_start = rotation[1:0];
+  assign offer_start = rotation[1:0];
   assign lane_start = rotation[1:0] + rotation[3:2];
 
   always_comb begin
-    group_count = '0;
-    group_rank = '0;
+    offer_count = '0;
+    offer_rank = '0;
     for (int k = 0; k < GROUPS; k++) begin
-      group_rank[2'(group_start + 2'(k))] = group_count;
-      group_count = group_count + 3'(offer_valid[2'(group_start + 2'(k))]);
+      offer_rank[2'(offer_start + 2'(k))] = offer_count;
+      offer_count = offer_count + 3'(offer_valid[2'(offer_start + 2'(k))]);
     end
     for (int r = 0; r < GROUPS; r++) begin
       rank_block[r] = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (offer_valid[g] && group_rank[g] == 3'(r)) begin
-          rank_block[r] = {offer_index[g], 2'(g)};
+      for (int k = 0; k < GROUPS; k++) begin
+        if (offer_valid[k] && offer_rank[k] == 3'(r)) begin
+          rank_block[r] = offer_block[k];
         end
       end
     end
@@ -145,10 +249,10 @@ module buffer_manager (
       lane_count = lane_count + 3'(alloc_req[2'(lane_start + 2'(k))]);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      grant_now[lane] = alloc_req[lane] && lane_rank[lane] < group_count;
+      grant_now[lane] = alloc_req[lane] && lane_rank[lane] < offer_count;
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      offer_taken[g] = offer_valid[g] && group_rank[g] < lane_count;
+    for (int k = 0; k < GROUPS; k++) begin
+      offer_taken[k] = offer_valid[k] && offer_rank[k] < lane_count;
     end
   end
 
@@ -172,11 +276,26 @@ module buffer_manager (
 
   // OCCUPANCY
   // Every offer that meets a request is granted, so the grants are the smaller of the two counts.
-  logic [2:0] grant_count;
-  logic [1:0] release_count;
+  // The total and the peak comparison are formed for every grant count beforehand, so that the
+  // requests, which arrive late over the strip, only select one of them.
+  logic [2:0]             grant_count;
+  logic [1:0]             release_count;
+  logic [LANES:0][9:0]    total_option;
+  logic [LANES:0]         peak_option;
+  logic [9:0]             total_next;
+  logic                   peak_next;
 
-  assign grant_count = (lane_count < group_count) ? lane_count : group_count;
+  assign grant_count = (lane_count < offer_count) ? lane_count : offer_count;
   assign release_count = 2'(free_valid[0]) + 2'(free_valid[1]);
+
+  always_comb begin
+    for (int n = 0; n <= LANES; n++) begin
+      total_option[n] = total_occupancy - 10'(release_count) + 10'(n);
+      peak_option[n] = total_option[n] > occupancy_peak;
+    end
+    total_next = total_option[grant_count];
+    peak_next = peak_option[grant_count];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,9 +304,9 @@ module buffer_manager (
       occ_dec_valid <= '0;
       occ_dec_channel <= '0;
     end else begin
-      total_occupancy <= total_occupancy - 10'(release_count) + 10'(grant_count);
-      if (total_occupancy > occupancy_peak) begin
-        occupancy_peak <= total_occupancy;
+      total_occupancy <= total_next;
+      if (peak_next) begin
+        occupancy_peak <= total_next;
       end
       occ_dec_valid <= free_valid;
       occ_dec_channel <= free_channel;
@@ -343,8 +462,15 @@ module buffer_manager (
   /* verilator lint_off SYNCASYNCNET */
   for (genvar f = 0; f < 2; f++) begin : g_release_check
     assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !free_map[free_block[f][1:0]][free_block[f][8:2]]);
-    assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !offer_valid[free_block[f][1:0]] || offer_index[free_block[f][1:0]] != free_block[f][8:2]);
-    assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !spare_valid[free_block[f][1:0]] || spare_index[free_block[f][1:0]] != free_block[f][8:2]);
+    for (genvar k = 0; k < GROUPS; k++) begin : g_offer
+      assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !offer_valid[k] || offer_block[k] != free_block[f]);
+      assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !spare_valid[k] || spare_block[k] != free_block[f]);
+    end
+  end
+  // A request is refused only when fewer than four units of the map held a free block in the
+  // cycle before, and total occupancy is then at least 480 blocks.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant_check
+    assert property (@(posedge clk) disable iff (!rst_n) !alloc_req[lane] || grant_now[lane] || total_occupancy >= 10'd480);
   end
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue_check
     assert property (@(posedge clk) disable iff (!rst_n) !link_wr_valid[lane] || queue_write[lane] - queue_read[lane] < 5'(QUEUE_DEPTH));

@@ -600,7 +600,10 @@ module framer #(
   logic           prefetch_load_without;
   logic [NCH-1:0] table_set;
   logic [NCH-1:0] known_next;
+  logic           round_over;           // the round is empty and another is due
   logic           round_reload;
+  logic           reload_carry;         // the reload fetched the round's last channel
+  logic [NCH-1:0] carry_set;
   logic           prefetch_load;
   logic           prefetch_take;
   logic           prefetch_valid;
@@ -624,7 +627,13 @@ module framer #(
   assign select_eligible = round_mask & address_known;
   assign select_lowest = lowest_bit(select_eligible);
   assign select_index = bit_index(select_lowest);
-  assign round_reload = !(|round_mask) && !select_valid && (|active_mask) && (!round_first || (table_issued && !table_busy));
+  assign round_over = !(|round_mask) && (|active_mask) && (!round_first || (table_issued && !table_busy));
+  assign round_reload = round_over && (!select_valid || prefetch_load);
+
+  // A round reloads as its last channel is fetched, so that the next round's first channel is fetched in time
+  // after a one-word burst. Whether the fetched channel stays active is known late in that cycle, so it joins
+  // the new round one cycle after the others.
+  assign carry_set = {NCH{reload_carry}} & select_onehot & active_mask;
 
   // PREDICTED LOADS
   // The request register frees only after the bank grant, late in the cycle. The payload load
@@ -657,6 +666,7 @@ module framer #(
     logic           load_with;
     logic           load_without;
     logic           select_writeback;
+    logic           reload;
     logic [NCH-1:0] round_mask_next;
     logic           any;
     logic [3:0]     credit_sum;
@@ -691,7 +701,9 @@ module framer #(
                        && (!prefetch_valid_next || !burst_active_next || burst_last_next);
     assign load_without = select_valid_next && !same_prefetch && !same_burst && (!prefetch_valid_next || !burst_active_next);
     assign select_writeback = burst_last_next && burst_more_next && (burst_channel_next == select_channel_next);
-    assign round_mask_next = round_reload ? active_mask : ((round_mask | table_set) & ~({NCH{pick}} & select_lowest));
+    assign reload = round_over && (!select_valid || fetch);
+    assign round_mask_next = reload ? (active_mask & ~({NCH{fetch}} & select_onehot))
+                                    : ((round_mask | table_set | carry_set) & ~({NCH{pick}} & select_lowest));
     assign any = |(round_mask_next & known_next);
 
     // Payload load condition
@@ -734,6 +746,7 @@ module framer #(
       active_mask <= '0;
       address_known <= '0;
       round_first <= 1'b0;
+      reload_carry <= 1'b0;
       select_valid <= 1'b0;
       select_channel <= '0;
       select_onehot <= MASK_ONE;
@@ -763,12 +776,16 @@ module framer #(
       end
 
       // Round and active masks
+      reload_carry <= round_reload && prefetch_load;
+      assert (!reload_carry || !select_valid);
       for (int c = 0; c < NCH; c++) begin
         if (round_reload) begin
-          round_mask[c] <= active_mask[c];
+          round_mask[c] <= active_mask[c] && !(prefetch_load && select_onehot[c]);
         end else if (select_load && select_lowest[c]) begin
           round_mask[c] <= 1'b0;
         end else if (input_table && (input_channel == 7'(c)) && (table_length != 13'd0)) begin
+          round_mask[c] <= 1'b1;
+        end else if (carry_set[c]) begin
           round_mask[c] <= 1'b1;
         end
         if (prefetch_load && select_onehot[c]) begin

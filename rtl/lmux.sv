@@ -181,7 +181,9 @@ module lmux #(
   logic [3:0][1:0]  wq_bank;
   logic [3:0][8:0]  wq_row;
   logic [3:0][31:0] wq_data;
-  logic [3:0][4:0]  wq_free;
+  logic [3:0]       wq_refused;
+  logic [3:0][3:0]  wq_room;
+  logic [3:0][3:0]  wq_spare;
   logic [3:0][6:0]  shadow_index;
   logic [3:0][24:0] shadow_data;
   logic [3:0]       shadow_busy;
@@ -214,7 +216,9 @@ module lmux #(
     .wq_bank         (wq_bank[0]),
     .wq_row          (wq_row[0]),
     .wq_data         (wq_data[0]),
-    .wq_free         (wq_free[0]),
+    .wq_refused      (wq_refused[0]),
+    .wq_room         (wq_room[0]),
+    .wq_spare        (wq_spare[0]),
     .shadow_index    (shadow_index[0]),
     .shadow_data     (shadow_data[0]),
     .shadow_busy     (shadow_busy[0]),
@@ -248,7 +252,9 @@ module lmux #(
     .wq_bank         (wq_bank[1]),
     .wq_row          (wq_row[1]),
     .wq_data         (wq_data[1]),
-    .wq_free         (wq_free[1]),
+    .wq_refused      (wq_refused[1]),
+    .wq_room         (wq_room[1]),
+    .wq_spare        (wq_spare[1]),
     .shadow_index    (shadow_index[1]),
     .shadow_data     (shadow_data[1]),
     .shadow_busy     (shadow_busy[1]),
@@ -282,7 +288,9 @@ module lmux #(
     .wq_bank         (wq_bank[2]),
     .wq_row          (wq_row[2]),
     .wq_data         (wq_data[2]),
-    .wq_free         (wq_free[2]),
+    .wq_refused      (wq_refused[2]),
+    .wq_room         (wq_room[2]),
+    .wq_spare        (wq_spare[2]),
     .shadow_index    (shadow_index[2]),
     .shadow_data     (shadow_data[2]),
     .shadow_busy     (shadow_busy[2]),
@@ -316,7 +324,9 @@ module lmux #(
     .wq_bank         (wq_bank[3]),
     .wq_row          (wq_row[3]),
     .wq_data         (wq_data[3]),
-    .wq_free         (wq_free[3]),
+    .wq_refused      (wq_refused[3]),
+    .wq_room         (wq_room[3]),
+    .wq_spare        (wq_spare[3]),
     .shadow_index    (shadow_index[3]),
     .shadow_data     (shadow_data[3]),
     .shadow_busy     (shadow_busy[3]),
@@ -392,7 +402,9 @@ module lmux #(
     .wq_bank          (wq_bank),
     .wq_row           (wq_row),
     .wq_data          (wq_data),
-    .wq_free          (wq_free),
+    .wq_refused       (wq_refused),
+    .wq_room          (wq_room),
+    .wq_spare         (wq_spare),
     .wq_overflow      (queue_overflow),
     .bank_wr_en       (bank_wr_en),
     .bank_wr_row      (bank_wr_row),
@@ -653,7 +665,6 @@ module lmux #(
     .apb_rst_done     (apb_rst_done),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_sync_n),
-    .scan_mode        (scan_mode),
     .lane_overflow    (lane_overflow),
     .queue_overflow   (queue_overflow),
     .close_accept     (close_accept),

@@ -39,7 +39,9 @@ module segmenter #(
   output logic [1:0]              wq_bank,
   output logic [8:0]              wq_row,
   output logic [31:0]             wq_data,
-  input  logic [4:0]              wq_free,
+  output logic                    wq_refused,
+  input  logic [3:0]              wq_room,      // per bank, two words fit
+  input  logic [3:0]              wq_spare,     // per bank, three words fit
 
   // SHADOW SET
   input  logic [6:0]              shadow_index,
@@ -70,6 +72,21 @@ module segmenter #(
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
       quota[i] = cfg_quota[4*(FIRST_CHANNEL+i) +: 4];
+    end
+  end
+
+  // QUEUE ROOM
+  // Registered here, so the wire from the write queues takes no part in the block decision.
+  logic [3:0] queue_room;
+  logic [3:0] queue_spare;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_room <= '1;
+      queue_spare <= '1;
+    end else begin
+      queue_room <= wq_room;
+      queue_spare <= wq_spare;
     end
   end
 
@@ -195,6 +212,8 @@ module segmenter #(
   logic [CHANNELS-1:0] channel_empty;      // the word is the first half word of the microslice
   logic [CHANNELS-1:0] channel_odd;        // the word completes a bank word
   logic [CHANNELS-1:0] channel_need;       // the word needs a new block
+  logic [1:0]          channel_bank [CHANNELS];
+  logic [CHANNELS-1:0] channel_full;       // the word would complete a bank word with no room
   logic [CHANNELS-1:0] channel_truncated;
   logic [CHANNELS-1:0] channel_cut;
   logic [CHANNELS-1:0] channel_drop;
@@ -209,7 +228,9 @@ module segmenter #(
       channel_odd[i] = !close && length[i][0];
       channel_need[i] = close || length[i][2:0] == 3'd0;
       channel_truncated[i] = !close && truncated[i];
-      channel_cut[i] = stage_select[i] && !channel_truncated[i] && channel_need[i] && refused;
+      channel_bank[i] = length[i][2:1] + first_block[i][1:0];
+      channel_full[i] = stage_select[i] && !channel_truncated[i] && channel_odd[i] && !queue_room[channel_bank[i]];
+      channel_cut[i] = (stage_select[i] && !channel_truncated[i] && channel_need[i] && refused) || channel_full[i];
       channel_take[i] = stage_select[i] && !channel_truncated[i] && channel_need[i] && !refused;
       channel_drop[i] = stage_select[i] && (channel_truncated[i] || channel_cut[i]);
       channel_keep[i] = stage_select[i] && !channel_drop[i];
@@ -221,6 +242,7 @@ module segmenter #(
   assign word_length = close ? '0 : lookup_length;
   assign take = |channel_take;
   assign live_push = |(channel_keep & channel_odd);
+  assign wq_refused = |channel_full;
   assign loss_next = (lookup_loss == 16'hffff) ? lookup_loss : lookup_loss + 16'd1;
 
   // BLOCKS IN HAND
@@ -353,14 +375,13 @@ module segmenter #(
   end
 
   // PADDED WORDS AND CLOSE TOKEN
-  // Padded words use only cycles without a live word and with two free entries, so a live word
-  // of the next cycle still finds room.
+  // Padded words use only cycles without a live word and with room for one more word in their
+  // bank's queue than a live word needs, so a live word of the next cycle still finds room.
   logic [CHANNELS-1:0] pad_select;
   logic                pad_any;
   logic [15:0]         pad_half_out;
   logic [1:0]          pad_bank_out;
   logic [8:0]          pad_row_out;
-  logic                queue_room;
   logic                pad_push;
   logic                token_push;
   logic                mark_done_seen;
@@ -378,9 +399,8 @@ module segmenter #(
   end
 
   assign pad_any = |pad_pending;
-  assign queue_room = wq_free >= 5'd2;
-  assign pad_push = pad_any && !live_push && queue_room;
-  assign token_push = shadow_busy && !pad_any && mark_done_seen && !live_push && queue_room;
+  assign pad_push = pad_any && !live_push && queue_spare[pad_bank_out];
+  assign token_push = shadow_busy && !pad_any && mark_done_seen && !live_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -11,7 +11,9 @@ module write_xbar #(
   input  logic [3:0][1:0]        wq_bank,
   input  logic [3:0][8:0]        wq_row,
   input  logic [3:0][31:0]       wq_data,
-  output logic [3:0][4:0]        wq_free,
+  input  logic [3:0]             wq_refused,
+  output logic [3:0][3:0]        wq_room,      // per lane and bank, two words fit
+  output logic [3:0][3:0]        wq_spare,     // per lane and bank, three words fit
   output logic                   wq_overflow,
 
   // DATA BANK WRITE PORTS
@@ -44,18 +46,21 @@ module write_xbar #(
   localparam int NCH = 4 * CHANNELS;
   localparam int LANES = 4;
   localparam int BANKS = 4;
-  localparam int WQ_DEPTH = 16;
-  localparam int STORE_DEPTH = WQ_DEPTH - 1;   // entries behind the head register
+  localparam int WQ_DEPTH = (5 * CHANNELS + 3) / 4 + 4;   // per lane and bank, head register included
+  localparam int STORE_DEPTH = WQ_DEPTH - 1;               // entries behind the head register
+  localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(WQ_DEPTH + 2);
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+  typedef logic [COUNT_BITS-1:0]   count_t;
 
   typedef struct packed {
-    logic        token;
-    logic [1:0]  bank;
     logic [8:0]  row;
     logic [31:0] data;
   } entry_t;
 
-  function automatic logic [3:0] store_step(logic [3:0] pointer);
-    return (pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
+  function automatic pointer_t store_step(pointer_t pointer);
+    return (pointer == pointer_t'(STORE_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
   // Round-robin over the lanes, starting after the lane granted last. A lane wins when no lane
@@ -85,8 +90,10 @@ module write_xbar #(
   // PUSH REGISTERS
   // Every push is registered at its queue, so that the segmenter's decode and the wire to the
   // queue have a cycle of their own.
-  logic [LANES-1:0]   push_valid;
-  entry_t [LANES-1:0] push_entry;
+  logic [LANES-1:0]      push_valid;
+  logic [LANES-1:0]      push_token;
+  logic [LANES-1:0][1:0] push_bank;
+  entry_t [LANES-1:0]    push_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,55 +105,65 @@ module write_xbar #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      push_entry[lane] <= '{token: wq_token[lane], bank: wq_bank[lane], row: wq_row[lane], data: wq_data[lane]};
+      push_token[lane] <= wq_token[lane];
+      push_bank[lane] <= wq_bank[lane];
+      push_entry[lane] <= '{row: wq_row[lane], data: wq_data[lane]};
     end
   end
 
   // WRITE QUEUES
-  // The head of each queue is a register of its own, so the grant path starts at a flop.
-  entry_t           queue_store [LANES][STORE_DEPTH];
-  logic [LANES-1:0][3:0] store_write;
-  logic [LANES-1:0][3:0] store_read;
-  logic [LANES-1:0][3:0] store_count;
-  logic [LANES-1:0][4:0] queue_count;
-  logic [LANES-1:0][4:0] count_next;
-  entry_t [LANES-1:0]    head;
-  logic [LANES-1:0]      head_valid;
-  entry_t [LANES-1:0]    head_next;
-  logic [LANES-1:0]      valid_next;
-  logic [LANES-1:0]      accept;
-  logic [LANES-1:0]      pop;
-  logic [LANES-1:0]      refill;
-  logic [LANES-1:0]      load;
-  logic [LANES-1:0]      from_store;
-  logic [LANES-1:0]      to_store;
-  logic [LANES-1:0]      token_load;
+  // Each lane has a queue per bank, so a word waits only behind words for its own bank. The head
+  // of each queue is a register of its own, so the grant path starts at a flop.
+  entry_t                      queue_store [LANES][BANKS][STORE_DEPTH];
+  pointer_t [LANES-1:0][BANKS-1:0] store_write;
+  pointer_t [LANES-1:0][BANKS-1:0] store_read;
+  count_t [LANES-1:0][BANKS-1:0]   store_count;
+  count_t [LANES-1:0][BANKS-1:0]   queue_count;
+  count_t [LANES-1:0][BANKS-1:0]   count_next;
+  count_t [LANES-1:0][BANKS-1:0]   free_next;
+  entry_t [LANES-1:0][BANKS-1:0]   head;
+  logic [LANES-1:0][BANKS-1:0]     head_valid;
+  entry_t [LANES-1:0][BANKS-1:0]   head_next;
+  logic [LANES-1:0][BANKS-1:0]     valid_next;
+  logic [LANES-1:0][BANKS-1:0]     accept;
+  logic [LANES-1:0][BANKS-1:0]     pop;
+  logic [LANES-1:0][BANKS-1:0]     refill;
+  logic [LANES-1:0][BANKS-1:0]     from_store;
+  logic [LANES-1:0][BANKS-1:0]     to_store;
+  logic [LANES-1:0][BANKS-1:0]     coming;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      accept[lane] = push_valid[lane] && queue_count[lane] != 5'(WQ_DEPTH);
-      refill[lane] = !head_valid[lane] || pop[lane];
-      from_store[lane] = refill[lane] && store_count[lane] != 4'd0;
-      to_store[lane] = accept[lane] && !(refill[lane] && store_count[lane] == 4'd0);
-      load[lane] = from_store[lane] || (refill[lane] && accept[lane]);
-      head_next[lane] = !load[lane] ? head[lane] : from_store[lane] ? queue_store[lane][store_read[lane]] : push_entry[lane];
-      valid_next[lane] = refill[lane] ? load[lane] : head_valid[lane];
-      token_load[lane] = load[lane] && head_next[lane].token;
-      count_next[lane] = queue_count[lane] + 5'(accept[lane]) - 5'(pop[lane]);
+      for (int b = 0; b < BANKS; b++) begin
+        accept[lane][b] = push_valid[lane] && !push_token[lane] && push_bank[lane] == 2'(b);
+        refill[lane][b] = !head_valid[lane][b] || pop[lane][b];
+        from_store[lane][b] = refill[lane][b] && store_count[lane][b] != '0;
+        to_store[lane][b] = accept[lane][b] && !(refill[lane][b] && store_count[lane][b] == '0);
+        head_next[lane][b] = from_store[lane][b] ? queue_store[lane][b][store_read[lane][b]] : push_entry[lane];
+        valid_next[lane][b] = refill[lane][b] ? store_count[lane][b] != '0 || accept[lane][b] : 1'b1;
+        count_next[lane][b] = queue_count[lane][b] + count_t'(accept[lane][b]) - count_t'(pop[lane][b]);
+        coming[lane][b] = wq_push[lane] && !wq_token[lane] && wq_bank[lane] == 2'(b);
+        free_next[lane][b] = count_t'(WQ_DEPTH) - count_next[lane][b] - count_t'(coming[lane][b]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (to_store[lane]) begin
-        queue_store[lane][store_write[lane]] <= push_entry[lane];
+      for (int b = 0; b < BANKS; b++) begin
+        if (to_store[lane][b]) begin
+          queue_store[lane][b][store_write[lane][b]] <= push_entry[lane];
+        end
+        if (refill[lane][b]) begin
+          head[lane][b] <= head_next[lane][b];
+        end
       end
-      head[lane] <= head_next[lane];
     end
   end
 
-  // The word in the push register is counted as taken, so that a padded word still leaves room
-  // for a live word of the next cycle.
+  // The room counts every word that the segmenters have pushed up to this cycle. The segmenter
+  // registers it once more, so two words can follow unseen, and a pop that comes after it is not
+  // credited.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= '0;
@@ -154,32 +171,36 @@ module write_xbar #(
       store_count <= '0;
       queue_count <= '0;
       head_valid <= '0;
-      wq_free <= {LANES{5'(WQ_DEPTH - 1)}};
+      wq_room <= '1;
+      wq_spare <= '1;
       wq_overflow <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (to_store[lane]) begin
-          store_write[lane] <= store_step(store_write[lane]);
+        for (int b = 0; b < BANKS; b++) begin
+          if (to_store[lane][b]) begin
+            store_write[lane][b] <= store_step(store_write[lane][b]);
+          end
+          if (from_store[lane][b]) begin
+            store_read[lane][b] <= store_step(store_read[lane][b]);
+          end
+          store_count[lane][b] <= store_count[lane][b] + count_t'(to_store[lane][b]) - count_t'(from_store[lane][b]);
+          head_valid[lane][b] <= valid_next[lane][b];
+          queue_count[lane][b] <= count_next[lane][b];
+          wq_room[lane][b] <= free_next[lane][b] >= count_t'(2);
+          wq_spare[lane][b] <= free_next[lane][b] >= count_t'(3);
         end
-        if (from_store[lane]) begin
-          store_read[lane] <= store_step(store_read[lane]);
-        end
-        store_count[lane] <= store_count[lane] + 4'(to_store[lane]) - 4'(from_store[lane]);
-        head_valid[lane] <= valid_next[lane];
-        queue_count[lane] <= count_next[lane];
-        wq_free[lane] <= (count_next[lane] == 5'(WQ_DEPTH)) ? 5'd0 : 5'(WQ_DEPTH - 1) - count_next[lane];
-        if (push_valid[lane] && !accept[lane]) begin
-          wq_overflow <= 1'b1;
-        end
+      end
+      if (wq_refused != '0) begin
+        wq_overflow <= 1'b1;
       end
     end
   end
 
   // REQUEST COPIES
-  // Each lane's queue and each bank hold their own copy of the bank requests of all four heads
-  // and of the round-robin pointers, and compute the same grants from them. A cycle thus carries
-  // one wire along the strip, from a queue's next request to the copies. The copies are marked
-  // keep because synthesis would merge equal registers into one, far from most of its loads.
+  // Each lane's queues and each bank hold their own copy of the requests of all sixteen heads and
+  // of the round-robin pointers, and compute the same grants from them. A cycle thus carries one
+  // wire along the strip, from a queue's next request to the copies. The copies are marked keep
+  // because synthesis would merge equal registers into one, far from most of its loads.
   typedef logic [BANKS-1:0][LANES-1:0] request_t;
 
   request_t                    request_next;
@@ -190,17 +211,11 @@ module write_xbar #(
   logic [1:0]                  bank_last    [BANKS];
   logic [LANES-1:0]            bank_grant   [BANKS];
 
-  // The request of the entry that a refill would load is formed before the pop is known, so the
-  // pop only selects it.
-  entry_t [LANES-1:0] refill_entry;
-
+  // The next request is formed before the pop is known, so the pop only selects it.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      refill_entry[lane] = (store_count[lane] != 4'd0) ? queue_store[lane][store_read[lane]] : push_entry[lane];
       for (int b = 0; b < BANKS; b++) begin
-        request_next[b][lane] = refill[lane]
-          ? (store_count[lane] != 4'd0 || accept[lane]) && !refill_entry[lane].token && refill_entry[lane].bank == 2'(b)
-          : head_valid[lane] && !head[lane].token && head[lane].bank == 2'(b);
+        request_next[b][lane] = valid_next[lane][b];
       end
     end
   end
@@ -240,24 +255,22 @@ module write_xbar #(
   end
 
   // BANK GRANT
-  // Each bank grants one of the heads that target it, and the granted queue pops in the same cycle.
+  // Each bank grants one of the lanes whose queue for it holds a word, and that queue pops in the
+  // same cycle.
   entry_t [BANKS-1:0] bank_entry;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int b = 0; b < BANKS; b++) begin
         lane_grant[lane][b] = round_robin(lane_request[lane][b], lane_last[lane][b]);
-      end
-      pop[lane] = head_valid[lane] && head[lane].token;
-      for (int b = 0; b < BANKS; b++) begin
-        pop[lane] = pop[lane] || lane_grant[lane][b][lane];
+        pop[lane][b] = lane_grant[lane][b][lane];
       end
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_grant[b] = round_robin(bank_request[b], bank_last[b]);
       bank_entry[b] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        bank_entry[b] = bank_entry[b] | ({$bits(entry_t){bank_grant[b][lane]}} & head[lane]);
+        bank_entry[b] = bank_entry[b] | ({$bits(entry_t){bank_grant[b][lane]}} & head[lane][b]);
       end
     end
   end
@@ -277,6 +290,61 @@ module write_xbar #(
       if (bank_grant[b] != '0) begin
         bank_wr_row[b] <= bank_entry[b].row;
         bank_wr_data[b] <= bank_entry[b].data;
+      end
+    end
+  end
+
+  // CLOSE TOKENS
+  // A token takes no queue entry. It keeps, per bank, the number of the lane's words ahead of it
+  // and counts them down as they pop, so it is seen in the cycle in which the last of them pops.
+  // Two can wait per lane, since a slice is closed only while at most one other is incomplete.
+  count_t [LANES-1:0][1:0][BANKS-1:0] token_ahead;
+  logic [LANES-1:0][1:0]              token_waiting;
+  count_t [LANES-1:0][BANKS-1:0]      arrival_ahead;
+  count_t [LANES-1:0][1:0][BANKS-1:0] waiting_ahead;
+  logic [LANES-1:0]                   arrival_clear;
+  logic [LANES-1:0]                   arrival_wait;
+  logic [LANES-1:0][1:0]              arrival_slot;
+  logic [LANES-1:0][1:0]              waiting_clear;
+  logic [LANES-1:0][1:0]              token_done;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      arrival_clear[lane] = 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        arrival_ahead[lane][b] = queue_count[lane][b] - count_t'(pop[lane][b]);
+        arrival_clear[lane] &= arrival_ahead[lane][b] == '0;
+      end
+      arrival_wait[lane] = push_valid[lane] && push_token[lane] && !arrival_clear[lane];
+      arrival_slot[lane][0] = arrival_wait[lane] && !token_waiting[lane][0];
+      arrival_slot[lane][1] = arrival_wait[lane] && token_waiting[lane][0];
+      for (int k = 0; k < 2; k++) begin
+        waiting_clear[lane][k] = 1'b1;
+        for (int b = 0; b < BANKS; b++) begin
+          waiting_ahead[lane][k][b] = token_ahead[lane][k][b] - count_t'(pop[lane][b] && token_ahead[lane][k][b] != '0);
+          waiting_clear[lane][k] &= waiting_ahead[lane][k][b] == '0;
+        end
+        token_done[lane][k] = token_waiting[lane][k] && waiting_clear[lane][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        token_ahead[lane][k] <= arrival_slot[lane][k] ? arrival_ahead[lane] : waiting_ahead[lane][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_waiting <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          token_waiting[lane][k] <= arrival_slot[lane][k] || (token_waiting[lane][k] && !token_done[lane][k]);
+        end
       end
     end
   end
@@ -364,15 +432,16 @@ module write_xbar #(
   end
 
   // SLICE COMPLETION
-  // A slice is complete once its writer is done and the tokens of all lanes have reached their
-  // queue heads. The next close waits for the writer, so at most two slices are closed and not
-  // yet complete. A token is counted as it is loaded into the head, a cycle before it pops,
-  // which makes up for the cycle of the push register.
+  // A slice is complete once its writer is done and the tokens of all lanes have been seen. The
+  // next close waits for the writer, so at most two slices are closed and not yet complete. A
+  // token is seen in the cycle in which the last word ahead of it pops, a cycle before that word
+  // is written, which makes up for the cycle of the push register.
   logic                  writer_busy;
   logic [1:0]            closed_count;
   logic [2:0]            closed_slot [2];
   logic [LANES-1:0][1:0] token_count;
   logic [LANES-1:0]      token_seen;
+  logic [LANES-1:0][1:0] token_seen_now;
   logic                  complete;
 
   assign writer_busy = index_valid || lookup_valid || desc_wr_en;
@@ -380,6 +449,7 @@ module write_xbar #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       token_seen[lane] = token_count[lane] != 2'd0;
+      token_seen_now[lane] = 2'(push_valid[lane] && push_token[lane] && arrival_clear[lane]) + 2'(token_done[lane][0]) + 2'(token_done[lane][1]);
     end
   end
 
@@ -395,7 +465,7 @@ module write_xbar #(
     end else begin
       closed_count <= closed_count + 2'(close) - 2'(complete);
       for (int lane = 0; lane < LANES; lane++) begin
-        token_count[lane] <= token_count[lane] + 2'(token_load[lane]) - 2'(complete);
+        token_count[lane] <= token_count[lane] + token_seen_now[lane] - 2'(complete);
       end
       slice_ready <= complete;
       if (complete) begin
@@ -423,7 +493,7 @@ module write_xbar #(
       copies_agree &= lane_request[lane] == lane_request[0] && lane_last[lane] == lane_last[0];
       copies_agree &= lane_index_valid[lane] == index_valid && shadow_index[lane] == writer_index;
       for (int b = 0; b < BANKS; b++) begin
-        copies_agree &= lane_request[0][b][lane] == (head_valid[lane] && !head[lane].token && head[lane].bank == 2'(b));
+        copies_agree &= lane_request[0][b][lane] == head_valid[lane][b];
       end
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -431,8 +501,24 @@ module write_xbar #(
     end
   end
 
+  logic queues_fit;
+  logic tokens_fit;
+
+  always_comb begin
+    queues_fit = 1'b1;
+    tokens_fit = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        queues_fit &= count_next[lane][b] <= count_t'(WQ_DEPTH);
+      end
+      tokens_fit &= !(arrival_wait[lane] && token_waiting[lane] == 2'b11);
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) copies_agree);
+  assert property (@(posedge clk) disable iff (!rst_n) queues_fit);
+  assert property (@(posedge clk) disable iff (!rst_n) tokens_fit);
   assert property (@(posedge clk) disable iff (!rst_n) !close || (writer_idle && !writer_busy && shadow_busy == '0));
   assert property (@(posedge clk) disable iff (!rst_n) !close || closed_count != 2'd2);
   /* verilator lint_on SYNCASYNCNET */

@@ -72,16 +72,9 @@ reason = "reset pins, asserted at any time and released through their own synchr
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2_reg"]
-to = ["u_lane_rx*.u_lane_reset.stage*", "u_apb_regs.u_apb_handshake_reset.stage*"]
+to = ["u_lane_rx*.u_lane_reset.stage*", "u_apb_regs.u_core_reset_seen.stage*"]
 modes = ["func"]
-reason = "the synchronized core reset clears each lane and the APB end of both handshakes, and is released again in each domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.stage2_reg"]
-to = ["u_apb_regs.u_core_handshake_reset.stage*"]
-modes = ["func"]
-reason = "the synchronized APB reset clears the core end of both handshakes, and is released again in the core domain"
+reason = "the synchronized core reset clears each lane, and is released again in each domain; in the APB domain it only sets a status flag, which a synchronizer brings to the handshakes"
 
 # LANE FIFOS
 # Synthesis merges the top bit of each Gray pointer with the same bit of its binary count.
@@ -110,9 +103,9 @@ reason = "four-phase request and acknowledge of the configuration copy and the c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_rx*.u_overflow_sync.sync_out_reg", "u_write_xbar.wq_overflow_reg", "u_core_reset.stage2_reg"]
+from = ["u_lane_rx*.u_overflow_sync.sync_out_reg", "u_write_xbar.wq_overflow_reg", "u_apb_regs.u_core_reset_seen.stage2_reg"]
 to = ["u_apb_regs.u_status_sync.stage1*"]
-reason = "status levels for software: the sticky overflow flags and the core reset state"
+reason = "status levels: the sticky overflow flags, and the core reset as caught in the APB domain, which also holds back the APB end of both handshakes"
 
 [[crossing]]
 scheme = "qualified"

@@ -191,8 +191,7 @@ set apb_clock [get_clocks apb_clk]
 set core_clock [get_clocks core_clk]
 set into_core [get_cells {u_apb_regs/u_req_sync/stage1* u_apb_regs/u_cnt_req_sync/stage1*}]
 set into_apb [get_cells {u_apb_regs/u_ack_sync/stage1* u_apb_regs/u_cnt_ack_sync/stage1* u_apb_regs/u_status_sync/stage1*}]
-set handshake_reset [get_cells u_apb_regs/u_apb_handshake_reset/stage*]
-set core_handshake_reset [get_cells u_apb_regs/u_core_handshake_reset/stage*]
+set core_reset_seen [get_cells u_apb_regs/u_core_reset_seen/stage*]
 set snapshot [get_cells u_apb_regs/snapshot_*]
 set counter_index [get_cells u_apb_regs/count_request_index*]
 set counter_hold [get_cells u_apb_regs/count_hold*]
@@ -205,14 +204,10 @@ set_false_path -hold -from $apb_clock -to $into_core
 set_max_delay 12.0 -ignore_clock_latency -from $core_clock -to $into_apb
 # Acknowledges and status bits: the clocks are asynchronous, so hold is not checked.
 set_false_path -hold -from $core_clock -to $into_apb
-# The core reset into the APB end of the handshakes, which either reset clears.
-set_max_delay 12.0 -ignore_clock_latency -from $core_clock -to $handshake_reset
-# Handshake reset: asserted asynchronously and released through the synchronizer, so hold is not checked.
-set_false_path -hold -from $core_clock -to $handshake_reset
-# The APB reset into the core end of the handshakes, in the same way.
-set_max_delay 12.0 -ignore_clock_latency -from $apb_clock -to $core_handshake_reset
-# Handshake reset in the core: asserted asynchronously and released through the synchronizer, so hold is not checked.
-set_false_path -hold -from $apb_clock -to $core_handshake_reset
+# The core reset into the APB domain's record of it, within one core period.
+set_max_delay 12.0 -ignore_clock_latency -from $core_clock -to $core_reset_seen
+# Core reset seen by the APB domain: asserted asynchronously and released through the synchronizer, so hold is not checked.
+set_false_path -hold -from $core_clock -to $core_reset_seen
 # The configuration snapshot is held while the request is up, and the core copies it after the request is synchronized.
 set_max_delay 12.0 -ignore_clock_latency -from $snapshot -to $core_clock
 # Configuration snapshot: held across the copy, so hold is not checked.
