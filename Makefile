@@ -5,7 +5,7 @@ NUM_THREADS ?= 8
 
 export CHANNELS NUM_THREADS
 
-.PHONY: all test ci test-signoff test-model test-flow test-cases test-bench-bad test-bench-late test-bench-stuck FORCE
+.PHONY: all test ci test-signoff test-model test-flow test-cases test-bench-bad test-bench-late test-bench-stuck test-bench-channels FORCE
 all: flow
 
 # TEST
@@ -44,7 +44,7 @@ $(TEST_DIR)/signoff.status: FORCE
 test-signoff: $(TEST_DIR)/signoff.status
 	@test "$$(cat $<)" = 0
 
-test-cases: flow-check-cases test-bench-bad test-bench-late test-bench-stuck
+test-cases: flow-check-cases test-bench-bad test-bench-late test-bench-stuck test-bench-channels
 
 # The bad directed case runs on the bench that sign-off has just built, so the bench is built once.
 test-bench-bad: $(TEST_DIR)/signoff.status
@@ -56,6 +56,10 @@ test-bench-late: $(TEST_DIR)/signoff.status
 
 test-bench-stuck:
 	$(MAKE) --no-print-directory bench-stuck
+
+# The write queue bound at 16 and 20 channels, on benches built from copies of lmux.sv.
+test-bench-channels:
+	$(MAKE) --no-print-directory bench-channels
 
 -include flow/flow.mk
 -include tb/bench.mk

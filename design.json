@@ -83,7 +83,9 @@
       "+test=remap",
       "+test=phases",
       "+test=resets",
-      "+test=directed"
+      "+test=directed",
+      "+test=allocation",
+      "+test=tear"
     ]
   },
   "spec": "doc/specification.rst",

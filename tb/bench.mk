@@ -5,7 +5,7 @@ BENCH_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
                 tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
                 tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 BENCH_FILES := $(sort $(wildcard rtl/*.sv)) tb/lmux_tb.sv tb/bank_check.sv $(BENCH_MODELS)
-BENCH_TESTS := registers workload instep hot closes lockout remap phases resets directed
+BENCH_TESTS := registers workload instep hot closes lockout remap phases resets directed allocation tear
 BENCH_JOBS ?= 3
 BENCH_PERIOD ?= 12.0
 
@@ -21,7 +21,8 @@ $(BENCH_BIN): $(BENCH_FILES)
 # every run from the project root, as sign-off runs them
 bench: $(BENCH_BIN)
 	@printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
-	  'start=$$(date +%s.%N); $(BENCH_BIN) +test={} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/{}.log 2>&1; \
+	  'start=$$(date +%s.%N); $(BENCH_BIN) +test={} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/{}.log 2>&1 || \
+	   echo "BENCH FAIL {}: the simulation stopped with status $$?" >> $(BENCH_DIR)/{}.log; \
 	   end=$$(date +%s.%N); last=$$(grep -v "^- " $(BENCH_DIR)/{}.log | tail -n 1); \
 	   if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/{}.log; then result=pass; else result=fail; fi; \
 	   printf "%-10s %s %6.2f s\n" {} $$result $$(echo "$$end - $$start" | bc)' | sort > $(BENCH_DIR)/summary.txt
@@ -84,3 +85,37 @@ $(BENCH_STUCK_BIN): $(BENCH_STUCK_FILES)
 
 bench-stuck: $(BENCH_STUCK_BIN)
 	@sh tb/bench_stuck.sh $(BENCH_STUCK_BIN) $(BENCH_STUCK_DIR) $(BENCH_PERIOD)
+
+# CHANNEL COUNTS
+# allocation at 16 and 20 channels, each on a copy of rtl/lmux.sv with that CHANNELS default and a bench built to match
+BENCH_CHANNELS_DIR := build/tb-channels
+BENCH_CHANNELS := 16 20
+BENCH_CHANNELS_SEEDS := 1 2 3 4 5
+BENCH_CHANNELS_BINS := $(foreach count,$(BENCH_CHANNELS),$(BENCH_CHANNELS_DIR)/$(count)/obj/lmux_tb)
+
+.PHONY: bench-channels
+.PRECIOUS: $(BENCH_CHANNELS_DIR)/%/lmux.sv
+
+$(BENCH_CHANNELS_DIR)/%/lmux.sv: rtl/lmux.sv
+	mkdir -p $(@D)
+	sed 's/^  parameter int CHANNELS = [0-9]*,$$/  parameter int CHANNELS = $*,/' rtl/lmux.sv > $@.new
+	grep -q '^  parameter int CHANNELS = $*,$$' $@.new
+	mv $@.new $@
+
+$(BENCH_CHANNELS_DIR)/%/obj/lmux_tb: $(BENCH_CHANNELS_DIR)/%/lmux.sv $(filter-out rtl/lmux.sv,$(BENCH_FILES))
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module lmux_tb -GCHANNELS=$* --build-jobs $(BENCH_JOBS) --quiet-build -Mdir $(BENCH_CHANNELS_DIR)/$*/obj \
+	  -o lmux_tb $(filter-out rtl/lmux.sv,$(BENCH_FILES)) $<
+
+bench-channels: $(BENCH_CHANNELS_BINS)
+	@for count in $(BENCH_CHANNELS); do for seed in $(BENCH_CHANNELS_SEEDS); do echo $$count $$seed; done; done | \
+	  xargs -P $(BENCH_JOBS) -n 2 sh -c \
+	  'log=$(BENCH_CHANNELS_DIR)/$$0/allocation_seed$$1.log; \
+	   $(BENCH_CHANNELS_DIR)/$$0/obj/lmux_tb +test=allocation +seed=$$1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || \
+	   echo "BENCH FAIL allocation: the simulation stopped with status $$?" >> $$log; \
+	   last=$$(grep -v "^- " $$log | tail -n 1); \
+	   if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=fail; fi; \
+	   printf "%2s channels seed %s %s\n" $$0 $$1 $$result' | sort > $(BENCH_CHANNELS_DIR)/summary.txt
+	@cat $(BENCH_CHANNELS_DIR)/summary.txt
+	@grep -h -m 2 "BENCH FAIL" $(BENCH_CHANNELS_DIR)/*/allocation_seed*.log || true
+	@! grep -q " fail$$" $(BENCH_CHANNELS_DIR)/summary.txt

@@ -1,12 +1,13 @@
 `timescale 1ns/1ps
 
-module lmux_tb;
+module lmux_tb #(
+  parameter int CHANNELS = 12
+);
 
-  localparam int CHANNELS = 12;
   localparam int LANES = 4;
   localparam int NCH = LANES * CHANNELS;
   localparam int SLOTS = 256 / NCH;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = (5 * CHANNELS + 3) / 4 + 4;   // write queue per lane and bank
   localparam int MAP_WORDS = (NCH + 31) / 32;
   localparam int QUOTA_WORDS = (NCH + 7) / 8;
 
@@ -31,7 +32,7 @@ module lmux_tb;
   localparam logic [11:0] QUOTA0 = 12'h080;
 
   localparam logic [31:0] ID_VALUE = 32'h4C4D_5801;
-  localparam logic [31:0] PARAMS_VALUE = {8'h00, 8'(NCH), 4'(QUEUE_DEPTH / 4), 4'(SLOTS), 8'(CHANNELS)};
+  localparam logic [31:0] PARAMS_VALUE = {8'(QUEUE_DEPTH), 8'(NCH), 4'h0, 4'(SLOTS), 8'(CHANNELS)};
   localparam logic [NCH-1:0] MAP_RESET = {{(NCH/2){1'b1}}, {(NCH/2){1'b0}}};
 
   // channel mix of a lane window
@@ -589,6 +590,13 @@ module lmux_tb;
       return state != HEADER;
     endfunction
 
+    // channel of a burst that has sent nothing yet and follows a burst of the same channel, else -1
+    function int resumed_channel();
+      if (state != BURST || taken[current] == 0 || burst_left != (left[current] < 16 ? left[current] : 16))
+        return -1;
+      return frame.micro[current].channel;
+    endfunction
+
     function void take(logic start, logic [31:0] word);
       if (record)
         recorded.push_back({start, word});
@@ -977,6 +985,23 @@ module lmux_tb;
       push_fill(length - words.size(), 0);
     endfunction
 
+    // a header of every channel in consecutive words, then a header and six samples of each, one block per channel
+    function void push_block_round();
+      for (int tag = 0; tag < CHANNELS; tag++)
+        words.push_back(content(tag, 1));
+      for (int tag = 0; tag < CHANNELS; tag++) begin
+        words.push_back(content(tag, 1));
+        for (int i = 0; i < 6; i++)
+          words.push_back(content(tag, 0));
+      end
+    endfunction
+
+    function void push_headers(int order [CHANNELS], int rounds);
+      repeat (rounds)
+        for (int i = 0; i < CHANNELS; i++)
+          words.push_back(content(order[i], 1));
+    endfunction
+
     function logic [16:0] next_word();
       from_window = 0;
       if (file_mode) begin
@@ -1028,13 +1053,16 @@ module lmux_tb;
   longint  gap_cycles [2][$];
   int      gap_slices [2][$];
   int      gap_lead [2][$];
+  int      gap_resume [2][$];
   int      gap_run [2] = '{0, 0};
   bit      gap_run_payload [2] = '{0, 0};
   longint  payload_gaps [2] = '{0, 0};
   int      payload_gap_runs [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
   bit      link_active [2][128];
+  bit      link_payload [2][128];
   localparam int GAP_BEFORE = 48;
   localparam int GAP_AFTER = 10;
+  localparam int RESUME_BEFORE = 16;
   localparam int FIRST_WAIT = 8;
   longint  first_waits [2] = '{0, 0};
   int      first_longest [2] = '{0, 0};
@@ -1173,6 +1201,8 @@ module lmux_tb;
       gap_slices[1].delete();
       gap_lead[0].delete();
       gap_lead[1].delete();
+      gap_resume[0].delete();
+      gap_resume[1].delete();
       for (int l = 0; l < 2; l++) begin
         run_end[l].delete();
         run_first[l].delete();
@@ -1189,6 +1219,7 @@ module lmux_tb;
           $display("cycle %0d link %0d valid %b start %b data %h state %0d", cycle, l, link_valid[l], link_start[l],
                    link_data[l], monitor[l].state);
         link_active[l][cycle % 128] = monitor[l].busy() || (link_valid[l] && !(link_start[l] && link_data[l][23:17] == 0));
+        link_payload[l][cycle % 128] = monitor[l].state == LinkMonitor::BURST || monitor[l].state == LinkMonitor::TRAILER;
         if (link_valid[l]) begin
           if (gap_run[l] > 1 && monitor[l].busy()) begin
             run_end[l].push_back(cycle);
@@ -1228,6 +1259,7 @@ module lmux_tb;
           gap_slices[l].push_back(monitor[l].slice);
           gap_lead[l].push_back(monitor[l].state == LinkMonitor::BURST && monitor[l].payload_words == 0 ?
                                 int'(cycle - monitor[l].table_end) : 0);
+          gap_resume[l].push_back(monitor[l].resumed_channel());
         end
       end
     check_gaps();
@@ -1297,23 +1329,34 @@ module lmux_tb;
   // wait behind the whole table stream of the other framer, so a gap may follow the other frame's activity by
   // up to GAP_BEFORE cycles. A frame with no table word reads nothing, and does not count as activity. The first
   // payload word may follow the last table word by FIRST_WAIT idle cycles in any case, while the framer fetches
-  // the address word of the first channel with data.
+  // the address word of the first channel with data. A later round of a channel reads no address word, so a gap
+  // before it needs a data read of the other link within RESUME_BEFORE cycles.
   function automatic void check_gaps();
     for (int l = 0; l < 2; l++)
       while (gap_cycles[l].size() > 0 && gap_cycles[l][0] + GAP_AFTER <= cycle) begin
         longint at;
         int slice;
         int lead;
+        int resume;
         bit other;
+        bit payload;
         at = gap_cycles[l].pop_front();
         slice = gap_slices[l].pop_front();
         lead = gap_lead[l].pop_front();
+        resume = gap_resume[l].pop_front();
         other = 0;
         for (longint c = at - GAP_BEFORE; c <= at + GAP_AFTER; c++)
           if (c >= 0 && link_active[1 - l][c % 128])
             other = 1;
+        payload = 0;
+        for (longint c = at - RESUME_BEFORE; c <= at + GAP_AFTER; c++)
+          if (c >= 0 && link_payload[1 - l][c % 128])
+            payload = 1;
         if (lead > 0 && lead <= FIRST_WAIT)
           first_waits[l]++;
+        else if (resume >= 0 && !payload)
+          fail($sformatf("link %0d: no word in cycle %0d before a later round of channel %0d in slice %0d, with no payload on link %0d",
+                         l, at, resume, slice, 1 - l));
         else if (!other) begin
           lone_gaps[l]++;
           fail($sformatf("link %0d: no word in cycle %0d inside the frame of slice %0d, with no frame on link %0d", l,
@@ -1499,7 +1542,7 @@ module lmux_tb;
     apb_read(PARAMS, value);
     if (value != PARAMS_VALUE) begin
       fail($sformatf("PARAMS %h: CHANNELS %0d, SLOTS %0d, queue depth %0d, NCH %0d; the bench expects %0d, %0d, %0d, %0d",
-                     value, value[7:0], value[11:8], 4 * value[15:12], value[23:16], CHANNELS, SLOTS, QUEUE_DEPTH,
+                     value, value[7:0], value[11:8], value[31:24], value[23:16], CHANNELS, SLOTS, QUEUE_DEPTH,
                      NCH));
       $display("BENCH FAIL %s: the design is not built for CHANNELS = %0d", test_name, CHANNELS);
       $finish;
@@ -1796,7 +1839,7 @@ module lmux_tb;
       end
       "lockout": begin
         lane_phase = '{3.3, 6.6, 9.9, 0.9};
-        run_limit = 400000.0;
+        run_limit = 560000.0;
       end
       "remap": begin
         lane_phase = '{1.1, 4.7, 7.3, 10.9};
@@ -1813,6 +1856,14 @@ module lmux_tb;
       "directed": begin
         lane_phase = '{1.0, 1.0, 1.0, 1.0};
         run_limit = 100000.0;
+      end
+      "allocation": begin
+        lane_phase = '{1.5, 4.5, 7.5, 10.5};
+        run_limit = 700000.0;
+      end
+      "tear": begin
+        lane_phase = '{2.5, 5.5, 8.5, 11.5};
+        run_limit = 900000.0;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1848,6 +1899,8 @@ module lmux_tb;
       "phases": test_phases();
       "resets": test_resets();
       "directed": test_directed();
+      "allocation": test_allocation();
+      "tear": test_tear();
       default: ;
     endcase
   endtask
@@ -2391,6 +2444,10 @@ module lmux_tb;
   localparam int TAIL_SLICES = 48;
   localparam int TAIL_SPAN = 192;
   localparam int TAIL_BUSY = 100;
+  localparam int ROUND_PAIRS = 12;
+  localparam int ROUND_SPAN = 400;
+  localparam int ROUND_LOADED_SPAN = 600;
+  localparam int ROUND_LOAD = 320;
 
   task automatic test_rounds();
     window_t plan;
@@ -2506,6 +2563,42 @@ module lmux_tb;
       for (int L = 0; L < LANES; L++)
         source[L].pad_to(TAIL_SPAN);
       marker_after(TAIL_SPAN);
+    end
+
+    // Link 0 sends a channel of two full rounds and a one-word channel later in its table. Every other slice link 1
+    // sends nothing, after a loaded frame that ends a little later in each pair, so that its table reads hold up
+    // the address word of the one-word channel at another point of the first round. The second round must
+    // follow the one-word burst and its trailer with no idle cycle.
+    write_map(MAP_RESET);
+    for (int slice = 0; slice < 2 * ROUND_PAIRS; slice++) begin
+      int first;
+      int later;
+      int span;
+      first = rng.range(0, 2 * CHANNELS - 2);
+      later = rng.range(first + 1, 2 * CHANNELS - 1);
+      span = slice % 2 == 0 ? ROUND_LOADED_SPAN : ROUND_SPAN;
+      for (int L = 0; L < LANES; L++) begin
+        source[L].restart();
+        source[L].push_fill(24, 0);
+      end
+      source[first / CHANNELS].push_exact(first % CHANNELS, 64);
+      source[later / CHANNELS].push_exact(later % CHANNELS, 1);
+      if (slice % 2 == 0)
+        for (int L = 2; L < LANES; L++) begin
+          int total;
+          total = 0;
+          while (total < ROUND_LOAD + 2 * slice) begin
+            int length;
+            length = source[L].rng.range(8, 40);
+            if (length > ROUND_LOAD + 2 * slice - total)
+              length = ROUND_LOAD + 2 * slice - total;
+            source[L].push_hit(length, plan);
+            total += length;
+          end
+        end
+      for (int L = 0; L < LANES; L++)
+        source[L].pad_to(span);
+      marker_after(span);
     end
     for (int L = 0; L < LANES; L++)
       source[L].restart();
@@ -2934,6 +3027,219 @@ module lmux_tb;
     finish_checks();
     check_counters();
     check_ignored(model.ignored);
+  endtask
+
+  // BLOCK ALLOCATION AND WRITE QUEUES
+  localparam int STARVE_LENGTH = 2400;
+  localparam int FILL_LIMIT = 440;
+  localparam int QUEUE_EPOCHS = 6;
+  localparam int QUEUE_SPAN = 1200;
+  localparam int QUEUE_GAP = 1200;
+
+  bit total_watch = 0;
+  int total_reads = 0;
+
+  // back-to-back reads of index 126, whose peak can never be below the total of the same read
+  task automatic watch_total();
+    logic [31:0] value;
+    while (total_watch) begin
+      counter_read(126, value);
+      total_reads++;
+      if (value[25:16] < value[9:0])
+        fail($sformatf("COUNTER_DATA index 126 %h: peak %0d below the total %0d of the same read", value,
+                       value[25:16], value[9:0]));
+    end
+  endtask
+
+  // The part runs until its marker, with the total read back to back. Truncation fails the run, since the
+  // watermark of 511 is never reached.
+  task automatic allocation_part(string name, int span);
+    logic [31:0] value;
+    total_watch = 1;
+    fork
+      begin
+        wait_cycles(span - 60);
+        total_watch = 0;
+      end
+      watch_total();
+    join
+    counter_read(126, value);
+    $display("allocation: peak total occupancy %0d blocks in the %s part", value[25:16], name);
+    if (value[25:16] >= 511 - 8)
+      fail($sformatf("bench: %s: peak total occupancy %0d blocks, not below the watermark of 511", name,
+                     value[25:16]));
+    marker_after(span);
+    wait_frames(50);
+  endtask
+
+  task automatic test_allocation();
+    logic [31:0] value;
+    int quotas [NCH];
+    int order [CHANNELS];
+    int rounds;
+    int span;
+    bit overflow;
+
+    power_up();
+    apb_write(WATERMARK, 511);
+    foreach (quotas[c])
+      quotas[c] = 15;
+    write_quotas(quotas);
+    apb_write(SLICE_LENGTH, 300);
+    wait_cycles(60);
+    for (int L = 0; L < LANES; L++) begin
+      source[L].plan = window_of(0);
+      source[L].enabled = 1;
+    end
+    marker_now(1);
+
+    // Headers of every channel in a random order per lane, one word per lane in every other round of the
+    // channels, with the queue heads meeting on the banks at random.
+    overflow = 0;
+    for (int epoch = 0; epoch < QUEUE_EPOCHS; epoch++) begin
+      for (int L = 0; L < LANES; L++) begin
+        foreach (order[i])
+          order[i] = i;
+        for (int i = CHANNELS - 1; i > 0; i--) begin
+          int k;
+          int swap;
+          k = rng.range(0, i);
+          swap = order[i];
+          order[i] = order[k];
+          order[k] = swap;
+        end
+        source[L].restart();
+        source[L].push_headers(order, QUEUE_SPAN / CHANNELS);
+      end
+      for (int k = 0; k < (QUEUE_SPAN + QUEUE_GAP) / 200; k++) begin
+        wait_cycles(200);
+        read_status(value);
+        if (value[4:0] != 0 && !overflow) begin
+          overflow = 1;
+          fail($sformatf("header rounds %0d: STATUS %h, lane FIFO or write queue overflow", epoch, value));
+        end
+      end
+    end
+    // The peak since core reset must start from an empty buffer.
+    apb_write(SLICE_LENGTH, 4000);
+    wait_cycles(100);
+    wait_close(1);
+    wait_frames(50);
+    core_reset_pulse(RESET_MIN);
+    wait_cycles(150);
+
+    // one channel takes a block every eight cycles, then every lane needs a block in every cycle of a burst
+    rounds = (FILL_LIMIT - STARVE_LENGTH / 8) / (4 * CHANNELS);
+    span = 24 + STARVE_LENGTH + 8 * CHANNELS * rounds + 96;
+    marker_now(1);
+    for (int L = 0; L < LANES; L++) begin
+      source[L].restart();
+      source[L].push_fill(24, 0);
+      if (L == 0)
+        source[L].push_exact(0, STARVE_LENGTH);
+      else
+        source[L].push_fill(STARVE_LENGTH, 0);
+      repeat (rounds)
+        source[L].push_block_round();
+      source[L].pad_to(span);
+    end
+    allocation_part("starve", span);
+
+    // the same bursts from an empty buffer until it is nearly full
+    rounds = FILL_LIMIT / (4 * CHANNELS);
+    span = 24 + 8 * CHANNELS * rounds + 96;
+    marker_now(1);
+    for (int L = 0; L < LANES; L++) begin
+      source[L].restart();
+      source[L].push_fill(24, 0);
+      repeat (rounds)
+        source[L].push_block_round();
+      source[L].pad_to(span);
+    end
+    allocation_part("fill", span);
+
+    drain();
+    finish_checks();
+    check_counters();
+    check_ignored(model.ignored);
+    $display("allocation: %0d reads of the total occupancy", total_reads);
+    if (total_reads < 20)
+      fail($sformatf("bench: %0d reads of the total occupancy while the buffer filled", total_reads));
+  endtask
+
+  // RESET TEAR
+  localparam int TEAR_STEPS = 120;
+  localparam real TEAR_STEP = 1.7;
+  localparam int COUNT_STEPS = 120;
+  localparam real COUNT_STEP = 2.5;
+
+  // An APB reset at every phase around the copy of one map write. The slice that closes during the reset
+  // takes the pending copy, which must be the map before the write or the map written.
+  task automatic tear_copy(realtime offset);
+    logic [NCH-1:0] previous;
+    logic [NCH-1:0] written;
+    realtime start;
+    int slice;
+    while (cycle < last_marker_cycle + SPACING + 12)
+      @(negedge core_clk);
+    previous = reg_map;
+    apb_write(LINK_MAP0, rng.word());
+    written = reg_map;
+    #(apb_last_access + offset - $realtime);
+    start = $realtime;
+    apb_reset_assert();
+    @(negedge core_clk);
+    marker_now(1);
+    slice = model.closes - 1;
+    #(start + RESET_MIN - $realtime);
+    apb_reset_release();
+    wait_processed(slice);
+    if (board.last_map != previous && board.last_map != written)
+      fail($sformatf("APB reset %0.1f ns after a map write: slice %0d carries map %h, written %h, previous %h", offset,
+                     slice, board.last_map, written, previous));
+  endtask
+
+  // A core reset at every phase around the end of one counter read, which must return the count before the
+  // reset or zero with bit 31 set.
+  task automatic tear_count(realtime offset);
+    logic [31:0] value;
+    int count;
+    realtime start;
+    wait_cycles(20);
+    marker_now(1);
+    wait_cycles(1);
+    marker_now(1);
+    wait_cycles(1);
+    marker_now(1);
+    wait_cycles(4);
+    count = model.ignored;
+    apb_write(COUNTER_SELECT, 127);
+    #(apb_last_access + offset - $realtime);
+    start = $realtime;
+    core_reset_assert();
+    #(RESET_MIN);
+    core_reset_release();
+    value = 32'h0;
+    while (!value[31] && $realtime < start + RESET_MIN + 40 * APB_PERIOD)
+      apb_read(COUNTER_DATA, value);
+    if (value != {1'b1, 15'h0, 16'(count)} && value != 32'h8000_0000)
+      fail($sformatf("core reset %0.1f ns after a select of counter 127: COUNTER_DATA %h, %0d ignored markers before it",
+                     offset, value, count));
+  endtask
+
+  task automatic test_tear();
+    power_up();
+    wait_cycles(50);
+    marker_now(1);
+    for (int step = 0; step < TEAR_STEPS; step++)
+      tear_copy(20.0 + step * TEAR_STEP);
+    for (int step = 0; step < COUNT_STEPS; step++)
+      tear_count(20.0 + step * COUNT_STEP);
+    wait_cycles(200);
+    marker_now(1);
+    drain();
+    finish_checks();
+    check_counters();
   endtask
 
   // DIRECTED CASE

@@ -109,6 +109,37 @@ lane 3 word frame into segmenter 3's fair share stage, and 2 slew pins
 with 1 load pin on one buffer manager net, within 8 ps and 0.7 fF of
 their limits. `runs/signoff.csv` holds its figures. The views, the lane
 report document and the clock report figures below are still run-24's.
+The RTL has since been repaired for five faults, and no layout of the
+repaired RTL exists yet, so every layout and sign-off figure in this README
+is of the RTL of 32b477d. The repairs:
+
+- Block allocation: each group of the free map is searched in units of
+  eight blocks and the four offers can borrow from other groups, so a lane
+  is refused a block only at a total occupancy of 480 or more, however the
+  free blocks are spread (specification, Block allocation and release).
+  Before, lanes ran out of blocks in hand from a total of 316. Between 480
+  and a watermark above it a lane can still find its hand empty; the
+  requirement asks for no truncation below any programmed watermark, so
+  that band stays open.
+- Write queues: each lane has one queue per data bank, ceil(5 x CHANNELS /
+  4) + 4 entries deep, with a bound for every lane input from 12 to 20
+  channels (specification, Write path); a word that would still find no
+  room truncates its microslice instead of being lost. Before, one 16-entry
+  queue a lane overflowed at 16 and 20 channels and sent stale bank data
+  with a good CRC. Generic synthesis puts the write crossbar at 66,270 cells
+  against 17,331 (the whole block 185,714 against 133,555 cells); whether
+  that fits and times in the layout is not known. One entry store a lane
+  with per-bank index queues would take less area and has not been built.
+- The occupancy peak of COUNTER_DATA index 126 no longer lags the total.
+- The framer reloads a round one cycle earlier, so a round after a one-word
+  burst starts with no idle link cycle.
+- Each end of the configuration and counter handshakes is reset by its own
+  domain only, so neither reset can tear a register of the other domain.
+
+`make bench` runs two new runs (`allocation`, `tear`) and a longer
+`lockout`, and `make bench-channels` runs `allocation` at 16 and 20
+channels; each fails on the RTL of 32b477d (`tear` through the design's
+reset crossing assertions) and passes on the repaired RTL.
 Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
@@ -265,17 +296,18 @@ Known weaknesses, found by the bench, the reviews and the layout runs:
 - The functional ECO rounds repair hold with the test controls at 0, so
   only the shift round (since 2b30465) sees the shift mode: on run-24 the
   split of an APB clock net broke shift hold from `scan_in[4]` (-0.055 ns
-  at ff in sign-off). On run-25 the shift round repaired it by its own
-  extraction (-0.069 to +0.076 ns at ff); sign-off has not read it, the
-  functional mode is not timed after that round, and the round as
-  committed (signal port nets only) has not run.
+  at ff in sign-off). On run-25 the shift round repaired it (-0.069 to
+  +0.076 ns at ff by its own extraction, shift hold +0.074 ns at ff in
+  sign-off), but the round as committed (signal port nets only, marks taken
+  off after the repair) has not run.
 - The same clock net split left a functional hold miss of -0.006 ns at ff
-  on run-25 (`u_apb_regs/u_status_sync/stage1[1]` to `sync_out[1]`), which
-  neither functional round's hold repair mended.
+  on run-25 by the ECO's own extraction (`u_apb_regs/u_status_sync/stage1[1]`
+  to `sync_out[1]`); sign-off's extraction reads every hold path of run-25
+  at +0.073 ns or more, so the two extractions disagree there.
 - The ECO's recovery repair works on its own timing, with a 0.25 ns margin
   since 2b30465; on run-24, without the margin, it sized nothing while
-  sign-off read -0.207 ns. On run-25 it sized 9 buffers and its second
-  round's extraction read recovery met; sign-off has not read it.
+  sign-off read -0.207 ns. On run-25 it sized 9 buffers, and sign-off reads
+  recovery at +0.032 ns.
 - Run-25's global-route stage did not repeat run-22's (-6.08 against
   -2.26 ns before its repair, -2.34 against -1.96 ns after) although every
   stage through the tree did, on the same thread count; the cause was not
@@ -315,8 +347,9 @@ sky130A kit with its SRAM macros under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench (the flipped directed word, the late framer copy and the stuck occupancy bit) |
+| `make test` | the test command that CI runs, with its steps side by side: the model self-check, the flow through global placement with both timing reports, the early sign-off run and the floorplan and scan check, `signoff run --only lock,design,bench,coverage,mutants`, and the bad-input cases of the flow's checks and the bench (the flipped directed word, the late framer copy and the stuck occupancy bit), and the bench at 16 and 20 channels |
 | `make bench` | all bench runs on the RTL with Verilator |
+| `make bench-channels` | the `allocation` run at 16 and 20 channels, five seeds each, on copies of `lmux.sv` with their `CHANNELS` default changed |
 | `make flow` | synthesis to detailed placement, with timing reports in both modes |
 | `make flow-gds` | the flow on to the clock tree, routing, the ECO on the routed database in two rounds (`make flow-eco` and `make flow-eco2`: removal of detour buffer chains, repair on extracted parasitics, clock pin and reset recovery repair, and a route of what it touched, the second round on the first round's extraction, then a round in the scan shift mode that repairs hold alone (`make flow-eco-shift`, `ECO_SHIFT_ROUND=0` leaves it out); `ECO_ROUNDS=1` stops after the first functional round, `ECO_REPAIR=0` passes the routed database on after its extraction), fill, the final database and the GDS |
 | `make flow-layout-picture` | a PNG of the final database (macros, logic density, clock trunk, power grid and pins), in the build folder |
