@@ -349,7 +349,7 @@ Scan and modes
      - 1
      - every clock at 40.0 ns (25 MHz)
 
-The block has full scan in 17 chains, stitched by clock domain, so each chain
+The block has full scan in 23 chains, stitched by clock domain, so each chain
 shifts on its own clock and all six clocks must run in the shift mode:
 
 .. list-table::

@@ -71,7 +71,7 @@ Ports
      - static or shift
      - west
      - scan shift enable and scan mode, both 0 in functional mode
-   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - in, out
      - shift
      - west

@@ -34,8 +34,8 @@ Parameters
      - 512
      - allocation units of the data buffer
    * - ``SCAN_CHAINS``
-     - 17
-     - scan chains: 0 to 3 for the lanes, 4 for APB, 5 to 16 for the core
+     - 23
+     - scan chains: 0 to 3 for the lanes, 4 for APB, 5 to 22 for the core
 
 Channel count
 ~~~~~~~~~~~~~
@@ -636,8 +636,8 @@ Modes
      - every clock at 40.0 ns
 
 The block has full scan. Chains are stitched per clock domain: one chain for
-each lane clock, one for the APB clock and twelve core chains of at most 2,000
-flops each (22,507 core flops at 12 channels). No chain ends on the first stage of a synchronizer. Clock gates are
+each lane clock, one for the APB clock and eighteen core chains of at most
+2,000 flops each (about 33,500 core flops at 12 channels, 35,378 flops in all). No chain ends on the first stage of a synchronizer. Clock gates are
 ``sdlclkp`` cells with the test enable on ``scan_en``.
 
 Units

@@ -1,7 +1,7 @@
 // Time-slice link multiplexer: four lanes in, two framed links out.
 module lmux #(
   parameter int CHANNELS = 12,
-  parameter int SCAN_CHAINS = 17
+  parameter int SCAN_CHAINS = 23
 ) (
   // CORE CLOCK AND RESET
   input  logic                   core_clk,

@@ -55,7 +55,7 @@ module lmux_tb #(
   logic [31:0] apb_prdata;
   logic        apb_rst_done;
   logic        scan_mode = 1'b0;
-  logic [16:0] scan_out;
+  logic [22:0] scan_out;
   logic        lane_clk [LANES] = '{default: 1'b0};
   logic [15:0] lane_data [LANES];
   logic        lane_frame [LANES];
@@ -78,7 +78,7 @@ module lmux_tb #(
     .apb_rst_done (apb_rst_done),
     .scan_en      (1'b0),
     .scan_mode    (scan_mode),
-    .scan_in      (17'h00000),
+    .scan_in      (23'h000000),
     .scan_out     (scan_out),
     .lane0_clk    (lane_clk[0]),
     .lane0_data   (lane_data[0]),
