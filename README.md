@@ -136,6 +136,11 @@ is of the RTL of 32b477d. The repairs:
 - Each end of the configuration and counter handshakes is reset by its own
   domain only, so neither reset can tear a register of the other domain.
 
+The queues brought the flops to 35,378, so the block now has 23 scan chains
+(18 for the core) to keep every chain within 2,000 flops, and `scan_in` and
+`scan_out` are 23 bits wide. Run-26 (`runs/run_26.rst`) has taken the
+repaired RTL through global placement only.
+
 `make bench` runs two new runs (`allocation`, `tear`) and a longer
 `lockout`, and `make bench-channels` runs `allocation` at 16 and 20
 channels; each fails on the RTL of 32b477d (`tear` through the design's
