@@ -24,6 +24,7 @@ export SYNTH_KEEP_HIERARCHY = 1
 # FLOORPLAN
 # The outline holds macros, scan cells, taps and the tree at 46% and about 5:1 (make flow-outline).
 export START_UTILIZATION = 46
+export PLACE_UTILIZATION_ROOM = 8
 export CORE_WIDTH = 5519
 export CORE_HEIGHT = 1104
 export CORE_MARGIN = 10

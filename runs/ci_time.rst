@@ -236,3 +236,6 @@ under ``nice``, beside run-25's route stage on 14 threads:
 That is 48 min 32 s, over the 20-minute goal, on three threads beside a
 route on 14: the run shows that the commit passes, not the time that CI
 takes on its own.
+
+A clean clone of commit 32b477d (the README row of the shift round) passed
+on 14 threads with nothing else running: 4 of 4 in 718 s (12 min).

@@ -110,9 +110,10 @@ puts [format "outline %.2f x %.2f um, aspect %.2f" $width $height $aspect]
 result outline $problems
 
 # UTILIZATION
-# Cells, taps and macros over the core. The outline is sized for START_UTILIZATION before repair
-# and the tree, so a netlist that has grown past it by more than 4 points needs a new outline.
-set limit [expr {$env(START_UTILIZATION) + 4.0}]
+# Cells, taps and macros over the core. The outline was sized for START_UTILIZATION and is fixed,
+# so the placed design must leave room under the final limit for repair, the tree and the ECO:
+# they added 5.4 points on run-25 (46.4% placed, 51.8% final), and PLACE_UTILIZATION_ROOM keeps 8.
+set limit [expr {$env(UTILIZATION_LIMIT) - $env(PLACE_UTILIZATION_ROOM)}]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
