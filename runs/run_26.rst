@@ -3,7 +3,8 @@ Run-26: the repaired RTL into the flow
 
 Run-26 starts the flow from the RTL of the five repairs (aba3c48) in an
 empty build folder, with ``make flow-cts NUM_THREADS=4`` and then
-``make flow-global`` and ``make flow-groute`` on six threads.
+``make flow-global`` and ``make flow-groute`` on six threads (the last stopped
+in the tree stage).
 
 Synthesis
 ---------
@@ -28,8 +29,39 @@ placement then stitched 23 chains and passed its constraint match
 (``sdc_matches: every constraint in build/flow/logs/4_1_global.log
 matches``).
 
+Placement timing
+----------------
+
+Detailed placement and its repair ran (``make flow-groute``, stopped in the
+tree stage by hand once the figures were read). The placement's own report
+(``flow/report.tcl`` on ``4_place.odb``, functional mode) reads::
+
+   setup_wns_ss -5.654
+   setup_tns_ss -8490.645
+   hold_wns_ff 0.105
+
+against -0.01 ns (TNS -0.03) after run-25's placement repair; the repair
+found 4,612 failing endpoints and left -6.25 ns. Two paths of the repaired
+RTL cause it:
+
+- ``u_segmenter0/stage_select[11]_reg`` to ``u_write_xbar/wq_room[1]_reg``,
+  -5.654 ns: the room that the write crossbar returns counts the word that
+  the segmenter pushes in the same cycle, so the cycle carries the
+  segmenter's block decision and packing, a strip-long wire to the crossbar
+  (3.5 ns of buffers), the room logic, and a strip-long wire back (2.8 ns).
+  The room must count the push register's word one cycle later instead,
+  with one more word in the depth's bound.
+- ``u_buffer_manager/free_map[11]_reg`` to ``free_map[158]_reg``,
+  -5.573 ns: the search of the free map in units, the levels, the borrowing
+  and the map bits' next state form one cycle of about 70 cells (15.8 ns).
+  The level search needs a register stage, with the blocks that the spares
+  take held out of the next search.
+
+A global route of this placement would not tell more, so the run was not
+taken further.
+
 Not done
 --------
 
-The stages after global placement were started and stopped with the
-session; no timing, route or sign-off figure of this RTL exists yet.
+No tree, route or sign-off of this RTL. The timing figures above are the
+placement estimate at ss.

@@ -56,4 +56,4 @@ run-22 route,lmux,12,"route stage of df5428b (14 threads, 1 h 19 min) on run-22'
 run-22 final,lmux,12,"make signoff of ae086b1 from the route stage: two ECO rounds, fill, GDS; whole sign-off --record -j 14 (SIGNOFF OPEN, 25 passed; open antenna, slack, clocks, electrical)",,25255,,51.8,-0.717,-14.51,,,+0.014,none,0 at sign-off (drc and routing pass); 4 antenna nets,run_22.rst
 run-24,lmux,12,"make signoff of 4e44cb9 on run-22's route stage database: two ECO rounds with detour chain removal (33 and 2 chains, 203 buffers), clock pin and recovery repair, fill, GDS; whole sign-off --record -j 14 (SIGNOFF FAIL only on the lmux:clocks row, under which nothing failed; open antenna, slack, electrical)",,25255,1554860,51.8,-0.699,-6.57,1.167,,-0.055,none,0 at sign-off (drc and routing pass); 1 antenna net,run_24.rst
 run-25,lmux,12,"flow of 284801e through global route and 2b30465 from the route stage, from an empty build folder: route stage (its first attempt stopped with GRT-0183 in the antenna repair), two ECO rounds, a shift-mode hold round (run by hand with a one-line fix; supply marks taken off by a script), fill, GDS; whole sign-off --record -j 8 from a checkout of 32b477d (SIGNOFF OPEN, 26 passed; open slack, electrical)",,25255,1555793,51.8,-0.309,-3.52,1.159,,+0.073,none,0 at sign-off (drc and routing pass); 0 antenna nets,run_25.rst
-run-26,lmux,12,"flow of aba3c48 (the five RTL repairs) and 71d1327 (23 scan chains) from an empty build folder: synthesis 185,720 cells, global placement with 23 chains (the first attempt stopped on a 2,789-flop chain); later stages stopped with the session",185720,35378,,,,,,,,,,run_26.rst
+run-26,lmux,12,"flow of aba3c48 (the five RTL repairs) and 71d1327 (23 scan chains) from an empty build folder: synthesis 185,720 cells, global placement with 23 chains (the first attempt stopped on a 2,789-flop chain), detailed placement and repair; stopped in the tree stage; setup from the placement report",185720,35378,,,-5.654,-8490.6,,,+0.105,not routed,not routed,run_26.rst

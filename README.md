@@ -139,8 +139,14 @@ is of the RTL of 32b477d. The repairs:
 The queues brought the flops to 35,378, so the block now has 23 scan chains
 (18 for the core) to keep every chain within 2,000 flops, and `scan_in` and
 `scan_out` are 23 bits wide. Run-26 (`runs/run_26.rst`) has taken the
-repaired RTL through global placement only, at 54.1% utilization against the
-46% for which the outline was fixed. The floorplan check in CI therefore
+repaired RTL through placement only, at 54.1% utilization against the 46%
+for which the outline was fixed, and its placement misses setup at ss by
+5.65 ns (TNS 8,491 ns) against -0.01 ns for the RTL of 32b477d. Two of the
+repairs put too much in one cycle: the write crossbar's room for a
+segmenter counts the word pushed in the same cycle, so that cycle crosses
+the strip twice, and the allocation's unit search, levels, borrowing and map
+update make one cycle of about 70 cells. Both need a register stage before
+the repaired RTL can be laid out. The floorplan check in CI therefore
 holds placement to the room that the final limit of 68% leaves (60%, from
 the 5.4 points that repair, the tree and the ECO added on run-25), where it
 asked for a new outline beyond 50% before.
