@@ -239,3 +239,18 @@ takes on its own.
 
 A clean clone of commit 32b477d (the README row of the shift round) passed
 on 14 threads with nothing else running: 4 of 4 in 718 s (12 min).
+
+A clean clone of commit 5137a17 (the RTL repairs with 23 scan chains, the
+16- and 20-channel bench in ``make test``, and the floorplan check's room
+rule) passed on eight threads beside run-26's placement on six:
+
+.. code-block:: text
+
+   test: test-model passed at 1 s
+   test: test-flow passed at 614 s
+   test: test-signoff passed at 866 s
+   test: test-cases passed at 1135 s
+   test: 4 passed, 0 failed in 1135 s
+
+That is 18 min 55 s, within the 20-minute goal, although the design grew to
+185,720 cells and the bench to 12 runs plus 10 at 16 and 20 channels.
