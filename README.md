@@ -8,9 +8,9 @@ as a framed stream with CRC-16 over two 32-bit links. Configuration and
 counters sit behind an APB slave. The block is one flat level, `lmux`, in
 sky130hd at 83.3 MHz (12.0 ns), with 12 channels per lane.
 
-![Final layout of run-24](runs/lmux_run24_final.png)
+![Final layout of run-25](runs/lmux_run25_final.png)
 
-Run-24's final layout (`make signoff` of 4e44cb9 on run-22's route stage database; `runs/run_24.rst`), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
+Run-25's final layout (the flow from an empty build folder, route stage and ECO of 2b30465, whose whole sign-off from a checkout of 32b477d reads SIGNOFF OPEN; `runs/run_25.rst`), drawn by `scripts/layout_picture.py` (`make flow-layout-picture`). The six SRAM macros form the middle row, and the logic of the south and north bands is shaded by its density, darker where the cells cover more of the core. The dark blocks at the east end are the link table's rows, gathered under their clock gates. The core clock trunk is drawn in red, the signal pins on the die edge in green with the clock pins in red, and the met4 and met5 power grid shows in pale lines where no logic covers it.
 
 LMUX is not signed off. The outline is fixed (see the specification, Outline at
 RTL freeze), and the flow has every stage from RTL to GDS. Route-13
