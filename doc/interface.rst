@@ -200,7 +200,7 @@ Register map
      - RO
      - see fields
      - [7:0] ``CHANNELS``, [11:8] ``SLOTS``, [23:16] ``NCH``, [31:24] write
-       queue depth per lane and bank (19 at 12 channels)
+       queue depth per lane and bank (20 at 12 channels)
    * - 0x008
      - ``STATUS``
      - RO
@@ -310,7 +310,7 @@ Where requests meet
        that rotates every cycle
    * - free map
      - a block freed and allocated in one cycle
-     - a freed block is offered from the second cycle after its release
+     - a freed block is offered from the third cycle after its release
    * - configuration
      - an APB write while a copy is under way
      - the write is read back at once; the copy under way keeps its snapshot,

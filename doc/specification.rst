@@ -116,21 +116,31 @@ Block allocation and release
 
 Free blocks are kept in a 512-bit free map. The map is split into four groups
 by the two low bits of the block number, which become the bank offset of a
-chain that starts in the block. Each group is searched in 16 units of eight
+chain that starts in the block. Each group is searched in 32 units of four
 blocks, and each unit gives its lowest free block. The first four units of a
-group that hold a free block are the group's levels.
+group that hold a free block are the group's levels. The search counts the
+units with a free block below each unit as a parallel prefix, so its depth
+grows with the logarithm of the number of units.
+
+Each group has four candidate slots, registers that hold blocks taken out of
+the map. A slot is vacant when it is empty or when a spare takes its block in
+the cycle. The r-th vacant slot of a group is loaded from the group's level
+r, and the unit of each level so loaded gives up its lowest free block. The
+map's next value thus depends on the search of the map and, beside it, on the
+count of vacant slots, and the search and the spares' choice below lie in
+cycles of their own.
 
 The lanes take their blocks from four offers, and each offer has a spare
 behind it. Both are registers. An offer is loaded from its spare when it is
-empty or taken. Spare k is loaded from the first level of group k, so the
+empty or taken. Spare k is loaded from the first slot of group k, so the
 offers carry the four bank offsets whenever every group holds a free block. A
-spare whose group is empty borrows a deeper level of another group. The i-th
-such spare takes the i-th deeper level in the order of levels and then groups,
-so no level feeds two spares. An empty spare takes its block out of the map in
-every cycle in which the map has one for it. If the offer is loaded in the same
-cycle, the block goes to the offer and the spare stays empty. The map and its
-search thus depend on registers alone, and the requests of the cycle only
-decide whether the block goes to the offer or to the spare.
+spare whose first slot is empty borrows a deeper slot of any group. The i-th
+such spare takes the i-th valid deeper slot in the order of slots and then
+groups, so no slot feeds two spares. An empty spare takes the block of its
+slot in every cycle in which it has one. If the offer is loaded in the same
+cycle, the block goes to the offer and the spare stays empty. The slots, the
+spares' choice and the map depend on registers alone, and the requests of the
+cycle only decide whether the block goes to the offer or to the spare.
 
 The k-th requesting lane takes the k-th valid offer, one block per lane and
 cycle at most. The order of the offers and the order of the lanes rotate
@@ -144,37 +154,43 @@ than three blocks. Blocks in hand count as occupied.
 
 A block is allocated when the first half word that needs it arrives: the first
 half word of a microslice, and every eighth after it. A block is freed when the
-framer has read its last word, and it can be offered again from the second
+framer has read its last word, and it can be offered again from the third
 cycle after that. Total occupancy is the number of blocks handed to the lanes
-and not yet freed. The offers and spares, up to eight blocks, are neither in
-the map nor counted.
+and not yet freed. The slots, spares and offers, up to 24 blocks, are neither
+in the map nor counted.
 
-The allocation grants every request of a cycle when at least four units held
-a free block in the map in the cycle before. A group then has one level for
-each unit with a free block, up to four, and the groups have at least four
-levels together. Each group's first level feeds its own spare and the deeper
-levels feed the spares of the empty groups, so every spare has a source, and
-every offer that is loaded receives a block from its spare or from that
-source. All four offers are then valid.
+The allocation grants every request of a cycle when at least four slots were
+valid in the cycle before. The groups whose first slot is empty then need no
+more sources than there are valid deeper slots, since four valid slots less
+the valid first slots leave at least as many deeper slots as empty first
+slots. Every spare thus has a source, and every offer that is loaded receives
+a block from its spare or from that source. All four offers are then valid.
+
+A group's slots hold after each cycle at least as many blocks as the group had
+units with a free block in the cycle before, up to four, because every vacant
+slot is loaded from a level when the group has one. Fewer than four valid
+slots therefore mean that fewer than four units of the map held a free block
+one cycle earlier.
 
 A request is refused only when an offer is empty. That offer was loaded in the
 cycle before while its spare was empty and had no source, so fewer than four
-units held a free block, and at least 61 units, 488 blocks, were out of the
-map. Of these, at most three were in the other spares and at most three in
-offers that were not taken. All others were counted in total occupancy in the
-next cycle, less at most two blocks freed per cycle. A request is therefore
-refused only in a cycle in which total occupancy is 480 blocks or more,
-however the free blocks are spread over the groups.
+slots were valid then, fewer than four units held a free block two cycles
+before the refusal, and at least 125 units, 500 blocks, were out of the map.
+At the refusal at most four of these have been freed since, at most three are
+in slots, at most three in the other spares and at most three in offers. All
+others are counted in total occupancy. A request is therefore refused only in
+a cycle in which total occupancy is 487 blocks or more, however the free
+blocks are spread over the groups.
 
 A lane whose requests are all granted has a block in hand whenever a half
-word needs one, from the fourth cycle after reset. Its hand and its grant in
+word needs one, from the fifth cycle after reset. Its hand and its grant in
 flight never hold fewer than two blocks together, because the lane takes at
 most one block per cycle and requests again as soon as they hold fewer than
 three. A microslice is thus truncated for an empty hand only after a refusal,
-when total occupancy has reached 480 blocks, which is above the default
+when total occupancy has reached 487 blocks, which is above the default
 watermark of 476. Once requests are granted again, the hand and its grant in
 flight gain a block in every cycle in which the lane takes none. With a
-watermark above 480, a lane can find its hand empty below the watermark when
+watermark above 487, a lane can find its hand empty below the watermark when
 the free blocks lie in fewer than four units.
 
 We free blocks as they are read, not a whole slice at a time, because the
@@ -246,7 +262,7 @@ Each lane has one write queue per bank, a head register and the entries
 behind it, so a word waits only behind earlier words of its lane for the same
 bank. Words of one lane for different banks go to different rows, so their
 order does not matter. The depth of each queue, head register included, is
-``ceil(5 x CHANNELS / 4) + 4``.
+``ceil(5 x CHANNELS / 4) + 5``.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +272,9 @@ order does not matter. The depth of each queue, head register included, is
      - 16
      - 20
    * - entries per queue
-     - 19
-     - 24
-     - 29
+     - 20
+     - 25
+     - 30
 
 The depth follows from a bound on the words that one queue can gather while
 it is never empty:
@@ -279,16 +295,18 @@ it is never empty:
   close comes at least 128 cycles later, and up to 20 channels the queue
   loses more in those cycles than the second close can add.
 
-The depth adds the word in the push register, the two words that the room
+The depth adds the word in the push register, the three words that the room
 check below cannot yet see, and one word of margin. No lane input can
 therefore fill a queue.
 
 The segmenter never stalls. It takes one lane word in every cycle in which
 the FIFO has one. The write crossbar tells each segmenter, per bank, whether
-two more words fit, counting every word pushed up to that cycle and no later
-pop. The segmenter registers this room once more, so that the wire from the
-queues takes no part in its block decision, and then at most two of its words
-are not yet counted. A half word that would complete
+three more words fit, counting every word up to the one in its push register
+and no later pop. A word that the segmenter pushes in the same cycle is not
+counted, so that no segmenter logic and no wire along the strip lies in front
+of the room. The segmenter registers this room once more, so that the wire
+from the queues takes no part in its block decision, and then at most three
+of its words are not yet counted. A half word that would complete
 a bank word for a queue with no room is dropped instead, and its microslice
 is truncated as in Truncation, so the word is never written and the frame
 carries the truncation flag and the loss. The refusal also sets the sticky
@@ -301,7 +319,7 @@ length, truncation flag) and its pending half word, with that word's bank and
 row, into a shadow set, and clears the live set for the new slice. The
 pending half words are then written, padded, through the queues in cycles in
 which the live traffic pushes no word and the queue of the padded word's bank
-has room for three words. A padded word thus finds room, and so does a live
+has room for four words. A padded word thus finds room, and so does a live
 word for the same bank in the next cycle. The padded words are counted in the
 bound above. After the last padded word, and once the link table writes of
 the closed slice are done, the lane's close token enters the push register.

@@ -39,7 +39,7 @@ module apb_regs #(
 
   localparam int NCH = 4 * CHANNELS;
   localparam int SLOTS = 256 / NCH;
-  localparam int QUEUE_DEPTH = (5 * CHANNELS + 3) / 4 + 4;   // write queue per lane and bank
+  localparam int QUEUE_DEPTH = (5 * CHANNELS + 3) / 4 + 5;   // write queue per lane and bank
   localparam logic [31:0] BLOCK_ID = 32'h4C4D5801;
   localparam logic [15:0] RESET_SLICE_LENGTH = 16'd512;
   localparam logic [8:0] RESET_WATERMARK = 9'd476;

@@ -39,13 +39,30 @@ module buffer_manager (
   localparam int QUEUE_DEPTH = 16;
 
   // FREE MAP
-  // Each group of the map is searched in units of eight blocks, and every unit gives its lowest
-  // free block. The first four units of a group that hold a free block are its levels, so that
-  // one group alone can hand out a block to each lane in a cycle.
-  localparam int UNIT_BLOCKS = 8;
+  // Each group of the map is searched in units of four blocks, and every unit gives its lowest
+  // free block. The first four units of a group that hold a free block are its levels. The levels
+  // load the group's four candidate slots, registers that the spares take their blocks from, so
+  // that the search of the map and the spares' choice lie in cycles of their own. A block leaves
+  // the map when a slot takes it.
+  localparam int UNIT_BLOCKS = 4;
   localparam int UNIT_BITS = $clog2(UNIT_BLOCKS);
   localparam int UNITS = GROUP_BLOCKS / UNIT_BLOCKS;
+  localparam int UNIT_STAGES = $clog2(UNITS);
   localparam int LEVELS = 4;
+
+  typedef logic [LEVELS-1:0] thermo_t;   // bit i: a count of at least i + 1, counts saturate at 4
+
+  // Sum of two saturating counts in thermometer code, two gates deep.
+  function automatic thermo_t thermo_add(thermo_t a, thermo_t b);
+    thermo_t sum;
+    for (int i = 0; i < LEVELS; i++) begin
+      sum[i] = a[i] | b[i];
+      for (int j = 0; j < i; j++) begin
+        sum[i] = sum[i] | (a[j] & b[i-1-j]);
+      end
+    end
+    return sum;
+  endfunction
 
   logic [GROUPS-1:0][GROUP_BLOCKS-1:0]           free_map;
   logic [GROUPS-1:0][GROUP_BLOCKS-1:0]           released;
@@ -53,15 +70,21 @@ module buffer_manager (
   logic [GROUPS-1:0][UNITS-1:0][UNIT_BLOCKS-1:0] unit_lowest;
   logic [GROUPS-1:0][UNITS-1:0][UNIT_BITS-1:0]   unit_index;
   logic [GROUPS-1:0][UNITS-1:0]                  unit_any;
-  logic [GROUPS-1:0][UNITS-1:0][2:0]             unit_level;
-  logic [GROUPS-1:0][2:0]                        unit_count;
-  logic [GROUPS-1:0][LEVELS-1:0]                 level_valid;
-  logic [GROUPS-1:0][LEVELS-1:0][6:0]            level_index;
-  logic [GROUPS-1:0][LEVELS-1:0]                 level_taken;
+  thermo_t [GROUPS-1:0][UNIT_STAGES:0][UNITS-1:0] unit_prefix;   // units with a free block, up to u
+  thermo_t [GROUPS-1:0][UNITS-1:0]               unit_before;    // the same below u: u's level
+  thermo_t [GROUPS-1:0]                          map_levels;
+  logic [GROUPS-1:0][LEVELS-1:0][6:0]            map_index;
+  logic [GROUPS-1:0][LEVELS-1:0]                 slot_valid;
+  logic [GROUPS-1:0][LEVELS-1:0][6:0]            slot_index;
+  logic [GROUPS-1:0][LEVELS-1:0]                 slot_taken;
+  logic [GROUPS-1:0][LEVELS-1:0]                 slot_vacant;
+  logic [GROUPS-1:0][LEVELS-1:0][1:0]            vacant_rank;
+  thermo_t [GROUPS-1:0]                          vacant_count;
 
+  // The count of units with a free block below each unit is a parallel prefix, so the search is a
+  // few gates per doubling of the units rather than a chain along them.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      unit_count[g] = '0;
       for (int u = 0; u < UNITS; u++) begin
         unit_lowest[g][u] = free_map[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] & (~free_map[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] + 1'b1);
         unit_index[g][u] = '0;
@@ -69,21 +92,41 @@ module buffer_manager (
           unit_index[g][u] = unit_index[g][u] | ({UNIT_BITS{unit_lowest[g][u][j]}} & UNIT_BITS'(j));
         end
         unit_any[g][u] = |free_map[g][UNIT_BLOCKS*u +: UNIT_BLOCKS];
-        unit_level[g][u] = unit_count[g];
-        if (unit_any[g][u] && unit_count[g] < 3'(LEVELS)) begin
-          unit_count[g] = unit_count[g] + 3'd1;
-        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < LEVELS; l++) begin
-        level_valid[g][l] = unit_count[g] > 3'(l);
-        level_index[g][l] = '0;
+        map_index[g][l] = '0;
         for (int u = 0; u < UNITS; u++) begin
-          if (unit_any[g][u] && unit_level[g][u] == 3'(l)) begin
-            level_index[g][l] = level_index[g][l] | {(7-UNIT_BITS)'(u), unit_index[g][u]};
+          // unit u is level l when it holds a free block and exactly l units below it do
+          if (unit_any[g][u] && unit_before[g][u] == thermo_t'((1 << l) - 1)) begin
+            map_index[g][l] = map_index[g][l] | {(7-UNIT_BITS)'(u), unit_index[g][u]};
           end
         end
       end
     end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_prefix
+    for (genvar u = 0; u < UNITS; u++) begin : g_unit
+      assign unit_prefix[g][0][u] = thermo_t'(unit_any[g][u]);
+      for (genvar s = 0; s < UNIT_STAGES; s++) begin : g_stage
+        if (u >= (1 << s)) begin : g_add
+          assign unit_prefix[g][s+1][u] = thermo_add(unit_prefix[g][s][u - (1 << s)], unit_prefix[g][s][u]);
+        end else begin : g_pass
+          assign unit_prefix[g][s+1][u] = unit_prefix[g][s][u];
+        end
+      end
+      if (u == 0) begin : g_first
+        assign unit_before[g][u] = '0;
+      end else begin : g_later
+        assign unit_before[g][u] = unit_prefix[g][UNIT_STAGES][u-1];
+      end
+    end
+    assign map_levels[g] = unit_prefix[g][UNIT_STAGES][UNITS-1];
   end
 
   always_comb begin
@@ -99,15 +142,26 @@ module buffer_manager (
     end
   end
 
-  // A block leaves the map when an empty spare takes it, so the map's next value and the search
-  // depend on registers alone and never on the requests of the cycle.
+  // CANDIDATE SLOTS
+  // A slot is vacant when it is empty or a spare takes its block in this cycle. The r-th vacant
+  // slot of a group is loaded from the group's level r, and the units of the first as many levels
+  // as there are vacant slots give up their lowest free block. The map's next value thus depends
+  // on the search of the map beside the spares' choice, which starts from the slot and spare
+  // registers, and not on the two in series.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      for (int u = 0; u < UNITS; u++) begin
-        removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = '0;
-        if (unit_any[g][u] && unit_level[g][u] < 3'(LEVELS) && level_taken[g][unit_level[g][u][1:0]]) begin
-          removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = unit_lowest[g][u];
+      vacant_count[g] = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        slot_vacant[g][l] = !slot_valid[g][l] || slot_taken[g][l];
+        vacant_rank[g][l] = '0;
+        for (int j = 0; j < l; j++) begin
+          vacant_rank[g][l] = vacant_rank[g][l] + 2'(slot_vacant[g][j]);
         end
+        vacant_count[g] = thermo_add(vacant_count[g], thermo_t'(slot_vacant[g][l]));
+      end
+      for (int u = 0; u < UNITS; u++) begin
+        // a unit gives up its block when fewer units below it hold one than slots are vacant
+        removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = (|(vacant_count[g] & ~unit_before[g][u])) ? unit_lowest[g][u] : '0;
       end
     end
   end
@@ -115,15 +169,26 @@ module buffer_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
+      slot_valid <= '0;
+      slot_index <= '0;
     end else begin
       free_map <= (free_map & ~removed) | released;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int l = 0; l < LEVELS; l++) begin
+          if (slot_vacant[g][l]) begin
+            slot_valid[g][l] <= map_levels[g][vacant_rank[g][l]];
+            slot_index[g][l] <= map_index[g][vacant_rank[g][l]];
+          end
+        end
+      end
     end
   end
 
   // SPARE SOURCES
-  // Spare k is loaded from the first level of group k. A spare whose group has no free block
-  // borrows a deeper level of another group, the i-th borrowing spare taking the i-th deeper
-  // level in the order of levels and then groups, so that no level feeds two spares.
+  // Spare k is loaded from the first slot of group k. A spare whose first slot is empty borrows a
+  // deeper slot of any group, the i-th borrowing spare taking the i-th valid deeper slot in the
+  // order of slots and then groups, so that no slot feeds two spares. Every spare has a source
+  // whenever at least four slots are valid.
   localparam int DEEPER = (LEVELS - 1) * GROUPS;
 
   logic [DEEPER-1:0]                         deeper_valid;
@@ -133,7 +198,7 @@ module buffer_manager (
   logic [3:0]                                borrow_count;
   logic [GROUPS-1:0]                         source_valid;
   logic [GROUPS-1:0][8:0]                    source_block;
-  logic [GROUPS-1:0][GROUPS-1:0][LEVELS-1:0] source_pick;   // group and level that feed each spare
+  logic [GROUPS-1:0][GROUPS-1:0][LEVELS-1:0] source_pick;   // group and slot that feed each spare
   logic [GROUPS-1:0]                         spare_valid;
   logic [GROUPS-1:0][8:0]                    spare_block;
   logic [GROUPS-1:0]                         offer_valid;
@@ -144,18 +209,18 @@ module buffer_manager (
   always_comb begin
     deeper_count = '0;
     for (int d = 0; d < DEEPER; d++) begin
-      deeper_valid[d] = level_valid[d % GROUPS][1 + d / GROUPS];
+      deeper_valid[d] = slot_valid[d % GROUPS][1 + d / GROUPS];
       deeper_rank[d] = deeper_count;
       deeper_count = deeper_count + 4'(deeper_valid[d]);
     end
     borrow_count = '0;
     for (int k = 0; k < GROUPS; k++) begin
       borrow_rank[k] = borrow_count;
-      borrow_count = borrow_count + 4'(!level_valid[k][0]);
+      borrow_count = borrow_count + 4'(!slot_valid[k][0]);
     end
     for (int k = 0; k < GROUPS; k++) begin
       source_pick[k] = '0;
-      if (level_valid[k][0]) begin
+      if (slot_valid[k][0]) begin
         source_pick[k][k][0] = 1'b1;
       end else begin
         for (int d = 0; d < DEEPER; d++) begin
@@ -168,15 +233,15 @@ module buffer_manager (
       source_block[k] = '0;
       for (int g = 0; g < GROUPS; g++) begin
         for (int l = 0; l < LEVELS; l++) begin
-          source_block[k] = source_block[k] | ({9{source_pick[k][g][l]}} & {level_index[g][l], 2'(g)});
+          source_block[k] = source_block[k] | ({9{source_pick[k][g][l]}} & {slot_index[g][l], 2'(g)});
         end
       end
     end
     for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < LEVELS; l++) begin
-        level_taken[g][l] = 1'b0;
+        slot_taken[g][l] = 1'b0;
         for (int k = 0; k < GROUPS; k++) begin
-          level_taken[g][l] = level_taken[g][l] | (!spare_valid[k] && source_pick[k][g][l]);
+          slot_taken[g][l] = slot_taken[g][l] | (!spare_valid[k] && source_pick[k][g][l]);
         end
       end
     end
@@ -467,10 +532,30 @@ module buffer_manager (
       assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !spare_valid[k] || spare_block[k] != free_block[f]);
     end
   end
-  // A request is refused only when fewer than four units of the map held a free block in the
-  // cycle before, and total occupancy is then at least 480 blocks.
+  // A released block is in no slot.
+  for (genvar f = 0; f < 2; f++) begin : g_slot_check
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      for (genvar l = 0; l < LEVELS; l++) begin : g_slot
+        assert property (@(posedge clk) disable iff (!rst_n) !free_valid[f] || !slot_valid[g][l] || {slot_index[g][l], 2'(g)} != free_block[f]);
+      end
+    end
+  end
+  // A request is refused only when fewer than four slots were valid in the cycle before, so that
+  // fewer than four units of the map held a free block two cycles before, and total occupancy is
+  // then at least 487 blocks (Block allocation in the specification). The offers are first loaded
+  // in the second cycle after reset.
+  logic [1:0] cycles_run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_run <= '0;
+    end else if (cycles_run != 2'd2) begin
+      cycles_run <= cycles_run + 2'd1;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant_check
-    assert property (@(posedge clk) disable iff (!rst_n) !alloc_req[lane] || grant_now[lane] || total_occupancy >= 10'd480);
+    assert property (@(posedge clk) disable iff (!rst_n) cycles_run != 2'd2 || !alloc_req[lane] || grant_now[lane] || total_occupancy >= 10'd487);
   end
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue_check
     assert property (@(posedge clk) disable iff (!rst_n) !link_wr_valid[lane] || queue_write[lane] - queue_read[lane] < 5'(QUEUE_DEPTH));

@@ -40,8 +40,8 @@ module segmenter #(
   output logic [8:0]              wq_row,
   output logic [31:0]             wq_data,
   output logic                    wq_refused,
-  input  logic [3:0]              wq_room,      // per bank, two words fit
-  input  logic [3:0]              wq_spare,     // per bank, three words fit
+  input  logic [3:0]              wq_room,      // per bank, three words fit
+  input  logic [3:0]              wq_spare,     // per bank, four words fit
 
   // SHADOW SET
   input  logic [6:0]              shadow_index,

@@ -12,8 +12,8 @@ module write_xbar #(
   input  logic [3:0][8:0]        wq_row,
   input  logic [3:0][31:0]       wq_data,
   input  logic [3:0]             wq_refused,
-  output logic [3:0][3:0]        wq_room,      // per lane and bank, two words fit
-  output logic [3:0][3:0]        wq_spare,     // per lane and bank, three words fit
+  output logic [3:0][3:0]        wq_room,      // per lane and bank, three words fit
+  output logic [3:0][3:0]        wq_spare,     // per lane and bank, four words fit
   output logic                   wq_overflow,
 
   // DATA BANK WRITE PORTS
@@ -46,7 +46,7 @@ module write_xbar #(
   localparam int NCH = 4 * CHANNELS;
   localparam int LANES = 4;
   localparam int BANKS = 4;
-  localparam int WQ_DEPTH = (5 * CHANNELS + 3) / 4 + 4;   // per lane and bank, head register included
+  localparam int WQ_DEPTH = (5 * CHANNELS + 3) / 4 + 5;   // per lane and bank, head register included
   localparam int STORE_DEPTH = WQ_DEPTH - 1;               // entries behind the head register
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(WQ_DEPTH + 2);
@@ -130,7 +130,6 @@ module write_xbar #(
   logic [LANES-1:0][BANKS-1:0]     refill;
   logic [LANES-1:0][BANKS-1:0]     from_store;
   logic [LANES-1:0][BANKS-1:0]     to_store;
-  logic [LANES-1:0][BANKS-1:0]     coming;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -142,8 +141,7 @@ module write_xbar #(
         head_next[lane][b] = from_store[lane][b] ? queue_store[lane][b][store_read[lane][b]] : push_entry[lane];
         valid_next[lane][b] = refill[lane][b] ? store_count[lane][b] != '0 || accept[lane][b] : 1'b1;
         count_next[lane][b] = queue_count[lane][b] + count_t'(accept[lane][b]) - count_t'(pop[lane][b]);
-        coming[lane][b] = wq_push[lane] && !wq_token[lane] && wq_bank[lane] == 2'(b);
-        free_next[lane][b] = count_t'(WQ_DEPTH) - count_next[lane][b] - count_t'(coming[lane][b]);
+        free_next[lane][b] = count_t'(WQ_DEPTH) - count_next[lane][b];
       end
     end
   end
@@ -151,7 +149,10 @@ module write_xbar #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int b = 0; b < BANKS; b++) begin
-        if (to_store[lane][b]) begin
+        // Every accepted word is written at the store's write pointer, which then points to a free
+        // entry, so the write enables depend on the push register and the pointer alone. A word
+        // that goes straight to the head leaves the pointer where it is.
+        if (accept[lane][b]) begin
           queue_store[lane][b][store_write[lane][b]] <= push_entry[lane];
         end
         if (refill[lane][b]) begin
@@ -161,9 +162,10 @@ module write_xbar #(
     end
   end
 
-  // The room counts every word that the segmenters have pushed up to this cycle. The segmenter
-  // registers it once more, so two words can follow unseen, and a pop that comes after it is not
-  // credited.
+  // The room counts every word up to the one in the push register, and no word that a segmenter
+  // pushes in the same cycle, so that no segmenter logic and no strip-long wire lies in front of it.
+  // The segmenter registers it once more, so three words can follow unseen, and a pop that comes
+  // after it is not credited.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= '0;
@@ -186,8 +188,8 @@ module write_xbar #(
           store_count[lane][b] <= store_count[lane][b] + count_t'(to_store[lane][b]) - count_t'(from_store[lane][b]);
           head_valid[lane][b] <= valid_next[lane][b];
           queue_count[lane][b] <= count_next[lane][b];
-          wq_room[lane][b] <= free_next[lane][b] >= count_t'(2);
-          wq_spare[lane][b] <= free_next[lane][b] >= count_t'(3);
+          wq_room[lane][b] <= free_next[lane][b] >= count_t'(3);
+          wq_spare[lane][b] <= free_next[lane][b] >= count_t'(4);
         end
       end
       if (wq_refused != '0) begin

@@ -7,7 +7,7 @@ module lmux_tb #(
   localparam int LANES = 4;
   localparam int NCH = LANES * CHANNELS;
   localparam int SLOTS = 256 / NCH;
-  localparam int QUEUE_DEPTH = (5 * CHANNELS + 3) / 4 + 4;   // write queue per lane and bank
+  localparam int QUEUE_DEPTH = (5 * CHANNELS + 3) / 4 + 5;   // write queue per lane and bank
   localparam int MAP_WORDS = (NCH + 31) / 32;
   localparam int QUOTA_WORDS = (NCH + 7) / 8;
 
