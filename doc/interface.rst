@@ -247,8 +247,8 @@ channels from ``NCH`` upward read as zero and ignore writes. The 16-bit
 counters saturate. All status flags and counters are cleared by a core reset.
 ``STATUS[9]`` follows ``core_rst_n`` through the core reset synchronizer, a
 reset synchronizer in the APB domain and the status synchronizer. A read sees
-it set from three APB cycles after ``core_rst_n`` falls, and clear from five
-APB cycles after it rises. It may read 1 in the first transfer after an APB
+it set from three APB cycles after ``core_rst_n`` falls, still set up to four
+APB cycles after it rises, and clear from five APB cycles after it rises. It may read 1 in the first transfer after an APB
 reset, while the status synchronizer refills. ``STATUS[3:0]`` and ``STATUS[4]`` reach the APB
 domain through synchronizers, so they lag the core by up to three APB cycles.
 

@@ -124,11 +124,10 @@ grows with the logarithm of the number of units.
 
 Each group has four candidate slots, registers that hold blocks taken out of
 the map. A slot is vacant when it is empty or when a spare takes its block in
-the cycle. The r-th vacant slot of a group is loaded from the group's level
-r, and the unit of each level so loaded gives up its lowest free block. The
-map's next value thus depends on the search of the map and, beside it, on the
-count of vacant slots, and the search and the spares' choice below lie in
-cycles of their own.
+the cycle. A vacant slot l is loaded from the group's level l, and the unit of
+that level gives up its lowest free block. The map's next value thus depends
+on the search of the map and, beside it, on which slots are vacant, and the
+search and the spares' choice below lie in cycles of their own.
 
 The lanes take their blocks from four offers, and each offer has a spare
 behind it. Both are registers. An offer is loaded from its spare when it is
@@ -157,7 +156,8 @@ half word of a microslice, and every eighth after it. A block is freed when the
 framer has read its last word, and it can be offered again from the third
 cycle after that. Total occupancy is the number of blocks handed to the lanes
 and not yet freed. The slots, spares and offers, up to 24 blocks, are neither
-in the map nor counted.
+in the map nor counted, and a granted block is counted from the cycle after
+it leaves the grant register.
 
 The allocation grants every request of a cycle when at least four slots were
 valid in the cycle before. The groups whose first slot is empty then need no
@@ -167,8 +167,8 @@ slots. Every spare thus has a source, and every offer that is loaded receives
 a block from its spare or from that source. All four offers are then valid.
 
 A group's slots hold after each cycle at least as many blocks as the group had
-units with a free block in the cycle before, up to four, because every vacant
-slot is loaded from a level when the group has one. Fewer than four valid
+units with a free block in the cycle before, up to four, because each slot
+below that number either keeps its block or is loaded from its level. Fewer than four valid
 slots therefore mean that fewer than four units of the map held a free block
 one cycle earlier.
 
@@ -177,20 +177,21 @@ cycle before while its spare was empty and had no source, so fewer than four
 slots were valid then, fewer than four units held a free block two cycles
 before the refusal, and at least 125 units, 500 blocks, were out of the map.
 At the refusal at most four of these have been freed since, at most three are
-in slots, at most three in the other spares and at most three in offers. All
-others are counted in total occupancy. A request is therefore refused only in
-a cycle in which total occupancy is 487 blocks or more, however the free
-blocks are spread over the groups.
+in slots, at most three in the other spares, at most three in offers and at
+most four in the grant registers, not yet counted. All others are counted in
+total occupancy. A request is therefore refused only in a cycle in which total
+occupancy is 483 blocks or more, however the free blocks are spread over the
+groups.
 
 A lane whose requests are all granted has a block in hand whenever a half
 word needs one, from the fifth cycle after reset. Its hand and its grant in
 flight never hold fewer than two blocks together, because the lane takes at
 most one block per cycle and requests again as soon as they hold fewer than
 three. A microslice is thus truncated for an empty hand only after a refusal,
-when total occupancy has reached 487 blocks, which is above the default
+when total occupancy has reached 483 blocks, which is above the default
 watermark of 476. Once requests are granted again, the hand and its grant in
 flight gain a block in every cycle in which the lane takes none. With a
-watermark above 487, a lane can find its hand empty below the watermark when
+watermark above 483, a lane can find its hand empty below the watermark when
 the free blocks lie in fewer than four units.
 
 We free blocks as they are read, not a whole slice at a time, because the
@@ -202,7 +203,7 @@ late holds only its unread blocks.
 
 Per-channel occupancy counts the blocks that a channel holds. It is
 incremented when the channel takes a block and decremented when the framer
-frees one of its blocks.
+frees one of its blocks, three cycles after the release.
 
 Truncation
 ~~~~~~~~~~
@@ -217,8 +218,11 @@ whether the microslice may grow. With ``free = 512 - total occupancy``:
 - it is also truncated if the half word would complete a bank word for a
   write queue without room (see Write path), which the queue depth rules out.
 
-Total occupancy reaches the decision three cycles after the free map, and a
-block that the same channel took in the previous cycle is counted at once. A truncated microslice keeps the words that it has stored, sets
+Total occupancy counts a block from the second cycle after its grant. A
+change of the total reaches the watermark comparison one cycle later and the
+fair share three cycles later, since the share of every channel is selected
+by its quota a cycle ahead of the decode. A block that the same channel took
+in the previous cycle is counted at once. A truncated microslice keeps the words that it has stored, sets
 its truncation flag, and drops every later half word of the slice. Each
 dropped half word is counted in the channel's 16-bit loss counter, which
 saturates. The default watermark is 476 blocks (93%) and the default quota is 8,
@@ -301,10 +305,11 @@ therefore fill a queue.
 
 The segmenter never stalls. It takes one lane word in every cycle in which
 the FIFO has one. The write crossbar tells each segmenter, per bank, whether
-three more words fit, counting every word up to the one in its push register
-and no later pop. A word that the segmenter pushes in the same cycle is not
-counted, so that no segmenter logic and no wire along the strip lies in front
-of the room. The segmenter registers this room once more, so that the wire
+three more words fit. The room is taken from the queue's own count of the
+cycle before, with one more word for the push register whether or not it holds
+one, and no later pop is credited. A word that the segmenter pushes in the
+same cycle is not counted, so that no segmenter logic and no wire along the
+strip lies in front of the room. The segmenter registers this room once more, so that the wire
 from the queues takes no part in its block decision, and then at most three
 of its words are not yet counted. A half word that would complete
 a bank word for a queue with no room is dropped instead, and its microslice

@@ -40,8 +40,8 @@ module buffer_manager (
 
   // FREE MAP
   // Each group of the map is searched in units of four blocks, and every unit gives its lowest
-  // free block. The first four units of a group that hold a free block are its levels. The levels
-  // load the group's four candidate slots, registers that the spares take their blocks from, so
+  // free block. The first four units of a group that hold a free block are its levels. Level l
+  // loads the group's candidate slot l, a register that the spares take their blocks from, so
   // that the search of the map and the spares' choice lie in cycles of their own. A block leaves
   // the map when a slot takes it.
   localparam int UNIT_BLOCKS = 4;
@@ -78,8 +78,6 @@ module buffer_manager (
   logic [GROUPS-1:0][LEVELS-1:0][6:0]            slot_index;
   logic [GROUPS-1:0][LEVELS-1:0]                 slot_taken;
   logic [GROUPS-1:0][LEVELS-1:0]                 slot_vacant;
-  logic [GROUPS-1:0][LEVELS-1:0][1:0]            vacant_rank;
-  thermo_t [GROUPS-1:0]                          vacant_count;
 
   // The count of units with a free block below each unit is a parallel prefix, so the search is a
   // few gates per doubling of the units rather than a chain along them.
@@ -143,25 +141,22 @@ module buffer_manager (
   end
 
   // CANDIDATE SLOTS
-  // A slot is vacant when it is empty or a spare takes its block in this cycle. The r-th vacant
-  // slot of a group is loaded from the group's level r, and the units of the first as many levels
-  // as there are vacant slots give up their lowest free block. The map's next value thus depends
-  // on the search of the map beside the spares' choice, which starts from the slot and spare
-  // registers, and not on the two in series.
+  // A slot is vacant when it is empty or a spare takes its block in this cycle. A vacant slot l is
+  // loaded from the group's level l, and the unit of that level gives up its lowest free block, so
+  // the map's next value depends on the search beside the spares' choice, not after it. Every slot
+  // below the group's number of levels is then valid in the next cycle.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      vacant_count[g] = '0;
       for (int l = 0; l < LEVELS; l++) begin
         slot_vacant[g][l] = !slot_valid[g][l] || slot_taken[g][l];
-        vacant_rank[g][l] = '0;
-        for (int j = 0; j < l; j++) begin
-          vacant_rank[g][l] = vacant_rank[g][l] + 2'(slot_vacant[g][j]);
-        end
-        vacant_count[g] = thermo_add(vacant_count[g], thermo_t'(slot_vacant[g][l]));
       end
       for (int u = 0; u < UNITS; u++) begin
-        // a unit gives up its block when fewer units below it hold one than slots are vacant
-        removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = (|(vacant_count[g] & ~unit_before[g][u])) ? unit_lowest[g][u] : '0;
+        removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = '0;
+        for (int l = 0; l < LEVELS; l++) begin
+          if (slot_vacant[g][l] && unit_before[g][u] == thermo_t'((1 << l) - 1)) begin
+            removed[g][UNIT_BLOCKS*u +: UNIT_BLOCKS] = unit_lowest[g][u];
+          end
+        end
       end
     end
   end
@@ -176,8 +171,8 @@ module buffer_manager (
       for (int g = 0; g < GROUPS; g++) begin
         for (int l = 0; l < LEVELS; l++) begin
           if (slot_vacant[g][l]) begin
-            slot_valid[g][l] <= map_levels[g][vacant_rank[g][l]];
-            slot_index[g][l] <= map_index[g][vacant_rank[g][l]];
+            slot_valid[g][l] <= map_levels[g][l];
+            slot_index[g][l] <= map_index[g][l];
           end
         end
       end
@@ -340,27 +335,23 @@ module buffer_manager (
   end
 
   // OCCUPANCY
-  // Every offer that meets a request is granted, so the grants are the smaller of the two counts.
-  // The total and the peak comparison are formed for every grant count beforehand, so that the
-  // requests, which arrive late over the strip, only select one of them.
+  // A block counts from the cycle after its grant register is loaded, so the total starts from
+  // registers and not from the requests, which arrive late over the strip.
   logic [2:0]             grant_count;
   logic [1:0]             release_count;
-  logic [LANES:0][9:0]    total_option;
-  logic [LANES:0]         peak_option;
   logic [9:0]             total_next;
   logic                   peak_next;
 
-  assign grant_count = (lane_count < offer_count) ? lane_count : offer_count;
-  assign release_count = 2'(free_valid[0]) + 2'(free_valid[1]);
-
   always_comb begin
-    for (int n = 0; n <= LANES; n++) begin
-      total_option[n] = total_occupancy - 10'(release_count) + 10'(n);
-      peak_option[n] = total_option[n] > occupancy_peak;
+    grant_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant_count = grant_count + 3'(alloc_grant[lane]);
     end
-    total_next = total_option[grant_count];
-    peak_next = peak_option[grant_count];
   end
+
+  assign release_count = 2'(free_valid[0]) + 2'(free_valid[1]);
+  assign total_next = total_occupancy - 10'(release_count) + 10'(grant_count);
+  assign peak_next = total_next > occupancy_peak;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -542,7 +533,7 @@ module buffer_manager (
   end
   // A request is refused only when fewer than four slots were valid in the cycle before, so that
   // fewer than four units of the map held a free block two cycles before, and total occupancy is
-  // then at least 487 blocks (Block allocation in the specification). The offers are first loaded
+  // then at least 483 blocks (Block allocation in the specification). The offers are first loaded
   // in the second cycle after reset.
   logic [1:0] cycles_run;
 
@@ -555,7 +546,7 @@ module buffer_manager (
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant_check
-    assert property (@(posedge clk) disable iff (!rst_n) cycles_run != 2'd2 || !alloc_req[lane] || grant_now[lane] || total_occupancy >= 10'd487);
+    assert property (@(posedge clk) disable iff (!rst_n) cycles_run != 2'd2 || !alloc_req[lane] || grant_now[lane] || total_occupancy >= 10'd483);
   end
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue_check
     assert property (@(posedge clk) disable iff (!rst_n) !link_wr_valid[lane] || queue_write[lane] - queue_read[lane] < 5'(QUEUE_DEPTH));

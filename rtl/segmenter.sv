@@ -130,23 +130,39 @@ module segmenter #(
     end
   end
 
+  // Each channel's share is selected by its quota a cycle ahead, so that the decode stage takes it
+  // as it takes the channel's occupancy.
+  logic [9:0] channel_share [CHANNELS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < CHANNELS; i++) begin
+        channel_share[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < CHANNELS; i++) begin
+        channel_share[i] <= fair_share[quota[i]];
+      end
+    end
+  end
+
   // DECODE STAGE
   // The channel's occupancy and share are taken here, and compared in the decision stage, so
   // that the compare does not follow the lane word's wire in the same cycle.
   local_t              current_channel;
   local_t              decode_channel;
   logic [CHANNELS-1:0] decode_select;
-  logic [3:0]          decode_quota;
+  logic [9:0]          decode_share;
   logic [9:0]          decode_occupancy;
 
   assign decode_channel = word_frame ? word_data[15:11] : current_channel;
 
   always_comb begin
-    decode_quota = '0;
+    decode_share = '0;
     decode_occupancy = '0;
     for (int i = 0; i < CHANNELS; i++) begin
       decode_select[i] = decode_channel == local_t'(i);
-      decode_quota = decode_quota | ({4{decode_select[i]}} & quota[i]);
+      decode_share = decode_share | ({10{decode_select[i]}} & channel_share[i]);
       decode_occupancy = decode_occupancy | ({10{decode_select[i]}} & occupancy[i]);
     end
   end
@@ -176,7 +192,7 @@ module segmenter #(
     if (word_valid) begin
       stage_half <= word_data;
       stage_occupancy <= decode_occupancy;
-      stage_share <= fair_share[decode_quota];
+      stage_share <= decode_share;
     end
   end
 
@@ -219,6 +235,7 @@ module segmenter #(
   logic [CHANNELS-1:0] channel_drop;
   logic [CHANNELS-1:0] channel_keep;
   logic                take;
+  logic                live_word;          // the word completes a bank word of a channel not truncated
   logic                live_push;
   logic [15:0]         loss_next;
 
@@ -241,6 +258,7 @@ module segmenter #(
   assign refused = hand_empty || (above_watermark && over_share);
   assign word_length = close ? '0 : lookup_length;
   assign take = |channel_take;
+  assign live_word = |(stage_select & channel_odd & ~channel_truncated);
   assign live_push = |(channel_keep & channel_odd);
   assign wq_refused = |channel_full;
   assign loss_next = (lookup_loss == 16'hffff) ? lookup_loss : lookup_loss + 16'd1;
@@ -278,13 +296,27 @@ module segmenter #(
   end
 
   // CHANNEL STATE UPDATE
+  // The released blocks' channels are registered here, so that their wire from the buffer manager
+  // has a cycle of its own and the decrement a cycle later.
+  logic [1:0]               release_valid;
+  logic [1:0][6:0]          release_channel;
   logic [1:0][CHANNELS-1:0] decrement;
   logic [9:0]               occupancy_freed [CHANNELS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= '0;
+      release_channel <= '0;
+    end else begin
+      release_valid <= occ_dec_valid;
+      release_channel <= occ_dec_channel;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < CHANNELS; i++) begin
-        decrement[k][i] = occ_dec_valid[k] && occ_dec_channel[k] == 7'(FIRST_CHANNEL + i);
+        decrement[k][i] = release_valid[k] && release_channel[k] == 7'(FIRST_CHANNEL + i);
       end
     end
     for (int i = 0; i < CHANNELS; i++) begin
@@ -399,8 +431,8 @@ module segmenter #(
   end
 
   assign pad_any = |pad_pending;
-  assign pad_push = pad_any && !live_push && queue_spare[pad_bank_out];
-  assign token_push = shadow_busy && !pad_any && mark_done_seen && !live_push;
+  assign pad_push = pad_any && !live_word && queue_spare[pad_bank_out];
+  assign token_push = shadow_busy && !pad_any && mark_done_seen && !live_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,11 +461,13 @@ module segmenter #(
   end
 
   // WRITE QUEUE PUSH
+  // The word's fields are selected before its room is known, so that the room check and the block
+  // decision only reach the push flag. A padded word or a token waits while a live word is refused.
   assign wq_push = live_push || pad_push || token_push;
-  assign wq_token = !live_push && !pad_push && token_push;
-  assign wq_bank = live_push ? word_length[2:1] + lookup_first[1:0] : pad_bank_out;
-  assign wq_row = live_push ? lookup_chain : pad_row_out;
-  assign wq_data = live_push ? {stage_half, lookup_pending} : {16'd0, pad_half_out};
+  assign wq_token = !live_word && !pad_push && token_push;
+  assign wq_bank = live_word ? word_length[2:1] + lookup_first[1:0] : pad_bank_out;
+  assign wq_row = live_word ? lookup_chain : pad_row_out;
+  assign wq_data = live_word ? {stage_half, lookup_pending} : {16'd0, pad_half_out};
 
   // SHADOW AND COUNTER READ
   always_ff @(posedge clk or negedge rst_n) begin

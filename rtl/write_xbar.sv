@@ -120,7 +120,7 @@ module write_xbar #(
   count_t [LANES-1:0][BANKS-1:0]   store_count;
   count_t [LANES-1:0][BANKS-1:0]   queue_count;
   count_t [LANES-1:0][BANKS-1:0]   count_next;
-  count_t [LANES-1:0][BANKS-1:0]   free_next;
+  count_t [LANES-1:0][BANKS-1:0]   queue_free;
   entry_t [LANES-1:0][BANKS-1:0]   head;
   logic [LANES-1:0][BANKS-1:0]     head_valid;
   entry_t [LANES-1:0][BANKS-1:0]   head_next;
@@ -141,7 +141,7 @@ module write_xbar #(
         head_next[lane][b] = from_store[lane][b] ? queue_store[lane][b][store_read[lane][b]] : push_entry[lane];
         valid_next[lane][b] = refill[lane][b] ? store_count[lane][b] != '0 || accept[lane][b] : 1'b1;
         count_next[lane][b] = queue_count[lane][b] + count_t'(accept[lane][b]) - count_t'(pop[lane][b]);
-        free_next[lane][b] = count_t'(WQ_DEPTH) - count_next[lane][b];
+        queue_free[lane][b] = count_t'(WQ_DEPTH - 1) - queue_count[lane][b];
       end
     end
   end
@@ -162,10 +162,10 @@ module write_xbar #(
     end
   end
 
-  // The room counts every word up to the one in the push register, and no word that a segmenter
-  // pushes in the same cycle, so that no segmenter logic and no strip-long wire lies in front of it.
-  // The segmenter registers it once more, so three words can follow unseen, and a pop that comes
-  // after it is not credited.
+  // The room is taken from the queue's count alone and counts a word in the push register whether
+  // or not there is one, so that it starts from registers of its own queue. The segmenter registers
+  // it once more, so three words can follow unseen, and a pop that comes after the count is not
+  // credited.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= '0;
@@ -188,8 +188,8 @@ module write_xbar #(
           store_count[lane][b] <= store_count[lane][b] + count_t'(to_store[lane][b]) - count_t'(from_store[lane][b]);
           head_valid[lane][b] <= valid_next[lane][b];
           queue_count[lane][b] <= count_next[lane][b];
-          wq_room[lane][b] <= free_next[lane][b] >= count_t'(3);
-          wq_spare[lane][b] <= free_next[lane][b] >= count_t'(4);
+          wq_room[lane][b] <= queue_free[lane][b] >= count_t'(3);
+          wq_spare[lane][b] <= queue_free[lane][b] >= count_t'(4);
         end
       end
       if (wq_refused != '0) begin

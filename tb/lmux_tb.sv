@@ -424,19 +424,22 @@ module lmux_tb #(
                          micro.length, micro.truncated, expected_length[key]));
       end
 
-      // drop what a truncation in the previous slice removed
+      // Drop what a truncation in the previous slice removed. This loop and the compare below end on a flag
+      // rather than on break. Under Verilator 5.046 a break that follows a call with output arguments in the
+      // same loop lost the mismatch that ended it, so no half word ever compared unequal.
       if (skipping[channel]) begin
         bit found;
+        bit later;
         found = 0;
-        while (start < expected[channel].size()) begin
+        later = 0;
+        while (start < expected[channel].size() && !found && !later) begin
           slice_range(expected[channel][start].sent, low, high);
           if (low > slice - 1)
-            break;
-          if (micro.length > 0 && fits(channel, start, micro)) begin
+            later = 1;
+          else if (micro.length > 0 && fits(channel, start, micro))
             found = 1;
-            break;
-          end
-          start++;
+          else
+            start++;
         end
         if (need_drop[channel] && start == 0)
           fail($sformatf("channel %0d: slice %0d was flagged truncated but no half word was dropped", channel, slice - 1));
@@ -452,17 +455,19 @@ module lmux_tb #(
                        micro.length, expected[channel].size()));
       else begin
         int bad;
+        bit misplaced;
         bad = -1;
-        for (int i = 0; i < micro.length; i++) begin
-          if (expected[channel][i].data != micro.halves[i]) begin
+        misplaced = 0;
+        for (int i = 0; i < micro.length && bad < 0 && !misplaced; i++) begin
+          if (expected[channel][i].data != micro.halves[i])
             bad = i;
-            break;
-          end
-          slice_range(expected[channel][i].sent, low, high);
-          if (slice < low || slice > high) begin
-            fail($sformatf("slice %0d channel %0d: half word %h sent at %0.3f ns belongs to slice %0d to %0d", slice,
-                           channel, micro.halves[i], expected[channel][i].sent, low, high));
-            break;
+          else begin
+            slice_range(expected[channel][i].sent, low, high);
+            if (slice < low || slice > high) begin
+              fail($sformatf("slice %0d channel %0d: half word %h sent at %0.3f ns belongs to slice %0d to %0d", slice,
+                             channel, micro.halves[i], expected[channel][i].sent, low, high));
+              misplaced = 1;
+            end
           end
         end
         if (bad >= 0)
@@ -1839,7 +1844,7 @@ module lmux_tb #(
       end
       "lockout": begin
         lane_phase = '{3.3, 6.6, 9.9, 0.9};
-        run_limit = 560000.0;
+        run_limit = 720000.0;
       end
       "remap": begin
         lane_phase = '{1.1, 4.7, 7.3, 10.9};
@@ -2569,36 +2574,45 @@ module lmux_tb #(
     // sends nothing, after a loaded frame that ends a little later in each pair, so that its table reads hold up
     // the address word of the one-word channel at another point of the first round. The second round must
     // follow the one-word burst and its trailer with no idle cycle.
-    write_map(MAP_RESET);
-    for (int slice = 0; slice < 2 * ROUND_PAIRS; slice++) begin
-      int first;
-      int later;
-      int span;
-      first = rng.range(0, 2 * CHANNELS - 2);
-      later = rng.range(first + 1, 2 * CHANNELS - 1);
-      span = slice % 2 == 0 ? ROUND_LOADED_SPAN : ROUND_SPAN;
-      for (int L = 0; L < LANES; L++) begin
-        source[L].restart();
-        source[L].push_fill(24, 0);
-      end
-      source[first / CHANNELS].push_exact(first % CHANNELS, 64);
-      source[later / CHANNELS].push_exact(later % CHANNELS, 1);
-      if (slice % 2 == 0)
-        for (int L = 2; L < LANES; L++) begin
-          int total;
-          total = 0;
-          while (total < ROUND_LOAD + 2 * slice) begin
-            int length;
-            length = source[L].rng.range(8, 40);
-            if (length > ROUND_LOAD + 2 * slice - total)
-              length = ROUND_LOAD + 2 * slice - total;
-            source[L].push_hit(length, plan);
-            total += length;
-          end
+    // The same slices follow with lane 0 alone on link 1, so that the table of link 0 is three times as long
+    // as that of link 1. Link 0 then carries a chained channel at the head of its table in the frames without
+    // load, and its link table reads fall in the wait of framer 1 between its first and second round.
+    for (int side = 0; side < 2; side++) begin
+      int spread;
+      spread = side == 0 ? 2 * CHANNELS : CHANNELS;
+      write_map(side == 0 ? MAP_RESET : NCH'({CHANNELS{1'b1}}));
+      for (int slice = 0; slice < 2 * ROUND_PAIRS; slice++) begin
+        int first;
+        int later;
+        int span;
+        first = rng.range(0, spread - 2);
+        later = rng.range(first + 1, spread - 1);
+        span = slice % 2 == 0 ? ROUND_LOADED_SPAN : ROUND_SPAN;
+        for (int L = 0; L < LANES; L++) begin
+          source[L].restart();
+          source[L].push_fill(24, 0);
         end
-      for (int L = 0; L < LANES; L++)
-        source[L].pad_to(span);
-      marker_after(span);
+        source[first / CHANNELS].push_exact(first % CHANNELS, 64);
+        source[later / CHANNELS].push_exact(later % CHANNELS, 1);
+        if (side == 1 && slice % 2 == 1)
+          source[1].push_exact(0, 64);
+        if (slice % 2 == 0)
+          for (int L = 2; L < LANES; L++) begin
+            int total;
+            total = 0;
+            while (total < ROUND_LOAD + 2 * slice) begin
+              int length;
+              length = source[L].rng.range(8, 40);
+              if (length > ROUND_LOAD + 2 * slice - total)
+                length = ROUND_LOAD + 2 * slice - total;
+              source[L].push_hit(length, plan);
+              total += length;
+            end
+          end
+        for (int L = 0; L < LANES; L++)
+          source[L].pad_to(span);
+        marker_after(span);
+      end
     end
     for (int L = 0; L < LANES; L++)
       source[L].restart();
@@ -2950,6 +2964,7 @@ module lmux_tb #(
   task automatic test_resets();
     logic [31:0] value;
     window_t plan;
+    realtime released;
 
     // first cycle after the APB reset, then after the core reset
     #200.0;
@@ -2985,10 +3000,21 @@ module lmux_tb #(
     counter_read(3, value);
     if (value != 32'h8000_0000)
       fail($sformatf("counter 3 read during core reset gave %h", value));
+    // The release reaches STATUS[9] through a reset synchronizer and the status synchronizer in the APB domain,
+    // two stages each, so a read set up at the fourth APB edge after the release still sees the core in reset.
     #(1000.0);
+    @(posedge apb_clk);
+    #1.0;
+    released = $realtime;
     core_reset_release();
     apb_write(LINK_MAP0, rng.word());
-    repeat (6) @(negedge apb_clk);
+    @(posedge apb_clk);
+    read_status(value);
+    if (apb_last_setup > released + 4 * APB_PERIOD)
+      fail($sformatf("bench: STATUS read set up %0.1f ns after the core reset release", apb_last_setup - released));
+    if (!value[9])
+      fail($sformatf("STATUS %h set up at the fourth APB edge after a core reset release", value));
+    repeat (3) @(negedge apb_clk);
     read_status(value);
     if (value[9])
       fail($sformatf("STATUS %h after a core reset", value));
