@@ -114,22 +114,22 @@ repaired RTL exists yet, so every layout and sign-off figure in this README
 is of the RTL of 32b477d. The repairs:
 
 - Block allocation: each group of the free map is searched in units of
-  eight blocks and the four offers can borrow from other groups, so a lane
-  is refused a block only at a total occupancy of 480 or more, however the
-  free blocks are spread (specification, Block allocation and release).
-  Before, lanes ran out of blocks in hand from a total of 316. Between 480
-  and a watermark above it a lane can still find its hand empty; the
-  requirement asks for no truncation below any programmed watermark, so
-  that band stays open.
+  four blocks into four candidate slots, and the four offers can borrow
+  from other groups, so a lane is refused a block only at a total
+  occupancy of 483 or more, however the free blocks are spread
+  (specification, Block allocation and release). Before, lanes ran out of
+  blocks in hand from a total of 316. Between 483 and a watermark above it
+  a lane can still find its hand empty; the requirement asks for no
+  truncation below any programmed watermark, so that band stays open.
 - Write queues: each lane has one queue per data bank, ceil(5 x CHANNELS /
-  4) + 4 entries deep, with a bound for every lane input from 12 to 20
+  4) + 5 entries deep, with a bound for every lane input from 12 to 20
   channels (specification, Write path); a word that would still find no
   room truncates its microslice instead of being lost. Before, one 16-entry
   queue a lane overflowed at 16 and 20 channels and sent stale bank data
-  with a good CRC. Generic synthesis puts the write crossbar at 66,270 cells
-  against 17,331 (the whole block 185,714 against 133,555 cells); whether
-  that fits and times in the layout is not known. One entry store a lane
-  with per-bank index queues would take less area and has not been built.
+  with a good CRC. The write crossbar is a third of the placed cell area
+  (637,000 um2 in run-27, against 190,000 in run-25). One entry store a lane
+  with per-bank index queues would save about a fifth of it by our estimate and has not been
+  built.
 - The occupancy peak of COUNTER_DATA index 126 no longer lags the total.
 - The framer reloads a round one cycle earlier, so a round after a one-word
   burst starts with no idle link cycle.
@@ -138,18 +138,23 @@ is of the RTL of 32b477d. The repairs:
 
 The queues brought the flops to 35,378, so the block now has 23 scan chains
 (18 for the core) to keep every chain within 2,000 flops, and `scan_in` and
-`scan_out` are 23 bits wide. Run-26 (`runs/run_26.rst`) has taken the
-repaired RTL through placement only, at 54.1% utilization against the 46%
-for which the outline was fixed, and its placement misses setup at ss by
-5.65 ns (TNS 8,491 ns) against -0.01 ns for the RTL of 32b477d. Two of the
-repairs put too much in one cycle: the write crossbar's room for a
-segmenter counts the word pushed in the same cycle, so that cycle crosses
-the strip twice, and the allocation's unit search, levels, borrowing and map
-update make one cycle of about 70 cells. Both need a register stage before
-the repaired RTL can be laid out. The floorplan check in CI therefore
-holds placement to the room that the final limit of 68% leaves (60%, from
-the 5.4 points that repair, the tree and the ECO added on run-25), where it
-asked for a new outline beyond 50% before.
+`scan_out` are 23 bits wide. The floorplan check in CI holds placement to
+the room that the final limit of 68% leaves (60%, from the 5.4 points that
+repair, the tree and the ECO added on run-25), where it asked for a new
+outline beyond 50% before; the check reads 56.1% for e7b4791.
+
+The first placement of the repaired RTL (run-26, `runs/run_26.rst`) missed
+setup at ss by 5.65 ns, on two repairs that put too much in one cycle.
+Commit 9215bb7 cut both: candidate slots between the free map search and the
+spares, and a write queue room that no longer counts the word pushed in the
+same cycle. Its placement (run-27, `runs/run_27.rst`) missed by 2.77 ns (TNS
+977 ns) on cycles that cross the strip or a unit that the placer spreads
+over it; regions and timing-driven global placement were tried to keep the
+units together and neither works in this OpenROAD at this size. Commit
+e7b4791 takes logic out of those cycles, and its placement (run-28,
+`runs/run_28.rst`) reads -0.99 ns (TNS 86 ns on 175 endpoints), and -0.35 ns
+after the tree. Run-28 was taken on towards the GDS; the figures it reached
+are in its record.
 
 `make bench` runs two new runs (`allocation`, `tear`) and a longer
 `lockout`, and `make bench-channels` runs `allocation` at 16 and 20
@@ -159,15 +164,15 @@ Every open item stands in `signoff/pending`.
 
 | target | limit or goal | measured | run, commit |
 |---|---|---|---|
-| bench runs on the RTL | every run passes | 18 of 18 items pass | sign-off bench, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
-| workload occupancy | at least 75% | 75.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
-| workload truncated words | 0 | 0 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
-| workload drained | 100% | 100.00% | bench `test=workload`, 7ff63c2 and d445040 (equal) |
-| workload slices | at least 16 | 20 | bench `test=workload`, 7ff63c2 and d445040 (equal) |
-| workload peak occupancy | at least 15 blocks under the watermark of 476 | 278 blocks, 198 under | bench `test=workload`, 7ff63c2 and d445040 (equal); reference model 290 |
-| coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 98.92% of branches | sign-off coverage, d445040 |
-| mutants caught | 85% of all, 70% in control logic | 29 of 30 (survivor 11), 16 of 20 in control (survivors 97, 98, 105, 108; 1 proved equivalent in each set) | sign-off mutants, RTL of d445040 with the bench of 29db870 (gate-18 sign-off run) |
-| cells after synthesis | at most 250,000 | 133,671 in all, 125,012 logic cells | sign-off size of the gate-18 final layout (synthesis of 1430de6; run of 29db870) |
+| bench runs on the RTL | every run passes | 20 of 20 items pass (12 runs) | sign-off bench in a CI dry run of 06fe7e2 (RTL of e7b4791) |
+| workload occupancy | at least 75% | 75.00% | sign-off bench in a CI dry run of 06fe7e2 |
+| workload truncated words | 0 | 0 | sign-off bench in a CI dry run of 06fe7e2 |
+| workload drained | 100% | 100.00% | sign-off bench in a CI dry run of 06fe7e2 |
+| workload slices | at least 16 | 20 | sign-off bench in a CI dry run of 06fe7e2 |
+| workload peak occupancy | at least 15 blocks under the watermark of 476 | 277 blocks, 199 under | sign-off bench in a CI dry run of 06fe7e2; reference model 290 |
+| coverage of the RTL | 90% of lines and of branches | 99.72% of lines, 99.13% of branches | sign-off coverage in a CI dry run of 06fe7e2 |
+| mutants caught | 85% of all, 70% in control logic | 27 of 30 (survivors 11 and 24 argued equivalent in `tb/README.rst`, 23 open), 17 of 20 in control (98 caught by the data bank check only, 107 and 110 argued equivalent; 1 proved equivalent in each set) | sign-off mutants in a CI dry run of 06fe7e2 |
+| cells after synthesis | at most 250,000 | 206,162 in all for e7b4791 (run-28, the synthesis log; sign-off's size check not yet run on it); 133,671 in all, 125,012 logic cells for 1430de6 | run-28 synthesis; sign-off size of the gate-18 final layout (run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.8% (run-22 51.8%, run-20b 51.3%) | our utilization check on the run-24 final layout (4e44cb9) |
 | setup at ss, func | slack at least 0 | -0.309 ns on 27 of 52,181 endpoints, 3.519 ns in all (open), worst `u_lane_rx3/word_frame_reg` to `u_segmenter3/stage_share[6]_reg`; recovery +0.032 ns; run-24 -0.699 ns on 26 endpoints and recovery -0.207 ns; run-22 -0.717 ns | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9); run-22 whole sign-off (ae086b1) |
