@@ -1864,7 +1864,7 @@ module lmux_tb #(
       end
       "allocation": begin
         lane_phase = '{1.5, 4.5, 7.5, 10.5};
-        run_limit = 700000.0;
+        run_limit = 2500000.0;
       end
       "tear": begin
         lane_phase = '{2.5, 5.5, 8.5, 11.5};
@@ -3061,6 +3061,11 @@ module lmux_tb #(
   localparam int QUEUE_EPOCHS = 6;
   localparam int QUEUE_SPAN = 1200;
   localparam int QUEUE_GAP = 1200;
+  localparam int REFILLS = 36;
+  localparam int REFILL_FAST = 470;
+  localparam int REFUSAL_FLOOR = 483;
+  localparam int REFILL_CAP = 508;    // below the watermark of 511, so no fair share cuts
+  localparam int REFILL_PAD = 4000;
 
   bit total_watch = 0;
   int total_reads = 0;
@@ -3098,12 +3103,85 @@ module lmux_tb #(
     wait_frames(50);
   endtask
 
+  // The lanes send what is queued and then idle. The total is read once their last word is in, and again later
+  // when it is short, since a refused request is repeated in every cycle.
+  task automatic refill_send(int expected, output int total);
+    logic [31:0] value;
+    for (int L = 0; L < LANES; L++)
+      source[L].push_fill(REFILL_PAD, 0);
+    for (int L = 0; L < LANES; L++)
+      while (source[L].words.size() > REFILL_PAD)
+        @(negedge core_clk);
+    wait_cycles(40);
+    counter_read(126, value);
+    if (value[9:0] < expected) begin
+      wait_cycles(200);
+      counter_read(126, value);
+    end
+    total = value[9:0];
+  endtask
+
+  // One fill from the blocks in hand, with no release under way. Each block taken must be replaced in the hand
+  // and counted, so the total may fall short of the blocks taken only at 483 blocks or more. A step takes at
+  // most three blocks a lane, so no hand runs empty. The lanes start two words apart and take their blocks in
+  // different cycles, so that the other spares are full while one borrows.
+  task automatic refill(int number, output int top);
+    logic [31:0] value;
+    int base;
+    int total;
+    int after;
+    int expected;
+    int rounds;
+    int blocks;
+    int step;
+
+    wait_cycles(30);
+    marker_now(1);
+    wait_frames(50);
+    counter_read(126, value);
+    base = value[9:0];
+    rounds = (REFILL_FAST - base) / (4 * CHANNELS);
+    for (int L = 0; L < LANES; L++) begin
+      source[L].restart();
+      repeat (rounds)
+        source[L].push_block_round();
+    end
+    expected = base + 4 * CHANNELS * rounds;
+    refill_send(expected, total);
+    if (total != expected)
+      fail($sformatf("fill %0d: total occupancy %0d blocks after block rounds from %0d, expected %0d", number,
+                     total, base, expected));
+
+    step = 0;
+    blocks = 3;
+    while (blocks > 0) begin
+      for (int L = 0; L < LANES; L++) begin
+        source[L].restart();
+        source[L].push_fill(2 * L, 0);
+        for (int i = 0; i < blocks; i++)
+          source[L].push_exact((3 * step + i) % CHANNELS, 8);
+      end
+      expected = total + LANES * blocks;
+      refill_send(expected, after);
+      if (after > expected || (after < expected && after < REFUSAL_FLOOR))
+        fail($sformatf("fill %0d: total occupancy %0d blocks after %0d blocks taken from %0d", number, after,
+                       LANES * blocks, total));
+      step++;
+      blocks = after < expected ? 0 : (REFILL_CAP - after) / LANES;
+      if (blocks > 3)
+        blocks = 3;
+      total = after;
+    end
+    top = total;
+  endtask
+
   task automatic test_allocation();
     logic [31:0] value;
     int quotas [NCH];
     int order [CHANNELS];
     int rounds;
     int span;
+    int lowest;
     bit overflow;
 
     power_up();
@@ -3183,6 +3261,18 @@ module lmux_tb #(
       source[L].pad_to(span);
     end
     allocation_part("fill", span);
+
+    // fills up to a refused request or the cap, each from a drained buffer
+    apb_write(SLICE_LENGTH, 30000);
+    wait_cycles(60);
+    lowest = REFILL_CAP;
+    for (int number = 0; number < REFILLS; number++) begin
+      int top;
+      refill(number, top);
+      if (top < lowest)
+        lowest = top;
+    end
+    $display("allocation: %0d fills, the lowest up to %0d blocks", REFILLS, lowest);
 
     drain();
     finish_checks();
