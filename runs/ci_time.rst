@@ -254,3 +254,29 @@ rule) passed on eight threads beside run-26's placement on six:
 
 That is 18 min 55 s, within the 20-minute goal, although the design grew to
 185,720 cells and the bench to 12 runs plus 10 at 16 and 20 channels.
+
+A clean clone of 06fe7e2 (RTL of e7b4791, 206,162 cells) passed on six
+threads beside run-28's tree and global route on eight:
+
+.. code-block:: text
+
+   59 passed, 0 failed
+   test: test-model passed at 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  exceptions   3 of 3 items passed, 216 s
+   PASS  constrained  19 of 19 items passed, 218 s
+   PASS  sdc          27 of 27 items passed, 219 s
+   PASS  placement    2 of 2 items passed, 259 s
+   test: test-model passed at 0 s
+   test: test-flow passed at 768 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        20 of 20 items passed, 249 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  mutants      2 of 2 items passed, 1072 s
+   test: test-signoff passed at 1073 s
+   test: test-cases passed at 1371 s
+   test: 4 passed, 0 failed in 1371 s
+
+That is 22 min 51 s, over the 20-minute goal on six threads; the flow
+through global placement took 12 min 48 s of it.

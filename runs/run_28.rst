@@ -45,3 +45,23 @@ The tree stage with its repair ended at -0.35 ns of setup (TNS -3.40 ns) and
 against 3.966 ns and 0.733 ns on run-25's tree. The worst pair is
 ``u_framer1/credit_used[0]_reg`` late against the link table row
 ``u_buffer_manager/g_row[347].row_value[4]_reg`` early.
+
+Global route
+------------
+
+Global route started at 05:06 on eight threads and did not clear its
+overflow: after 137 of its extra iterations, three hours in, it had dropped
+the wire rule of seven trunk, quarter and tap nets of the clock
+(``GRT-0273 Disabled NDR (to reduce congestion)``) and was still iterating.
+It was stopped at 08:03. The congestion report is written only at the end of
+the stage, so this run has no congestion map. Run-25's first global route of
+the RTL of 284801e (151,886 cells) had 5 congested gcells and took 53
+minutes; this placement holds 206,162 cells on the same outline.
+
+Not done
+--------
+
+No detailed route, ECO or sign-off of this RTL. The next step is the cause of
+the congestion: a global route with ``GRT_ALLOW_CONGESTION = 1`` and a bound
+on its iterations, to get the congestion map of this placement, and the
+cell area of the write crossbar, which is a third of the placed cells.

@@ -58,3 +58,4 @@ run-24,lmux,12,"make signoff of 4e44cb9 on run-22's route stage database: two EC
 run-25,lmux,12,"flow of 284801e through global route and 2b30465 from the route stage, from an empty build folder: route stage (its first attempt stopped with GRT-0183 in the antenna repair), two ECO rounds, a shift-mode hold round (run by hand with a one-line fix; supply marks taken off by a script), fill, GDS; whole sign-off --record -j 8 from a checkout of 32b477d (SIGNOFF OPEN, 26 passed; open slack, electrical)",,25255,1555793,51.8,-0.309,-3.52,1.159,,+0.073,none,0 at sign-off (drc and routing pass); 0 antenna nets,run_25.rst
 run-26,lmux,12,"flow of aba3c48 (the five RTL repairs) and 71d1327 (23 scan chains) from an empty build folder: synthesis 185,720 cells, global placement with 23 chains (the first attempt stopped on a 2,789-flop chain), detailed placement and repair; stopped in the tree stage; setup from the placement report",185720,35378,,,-5.654,-8490.6,,,+0.105,not routed,not routed,run_26.rst
 run-27,lmux,12,"flow of 9215bb7 (allocation slots, write queue room without the same-cycle push) through detailed placement and repair; setup from the placement report",195277,,,44.6,-2.766,-977.4,,,+0.136,not routed,not routed,run_27.rst
+run-28,lmux,12,"flow of e7b4791 (strip cycles shortened): detailed placement and repair, the tree, then global route stopped after 137 overflow iterations in three hours; setup from the placement report and the tree stage",206162,,,46.6,-0.992,-85.5,,,+0.058,not cleared after 137 iterations (stopped),not routed,run_28.rst
