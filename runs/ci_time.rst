@@ -280,3 +280,17 @@ threads beside run-28's tree and global route on eight:
 
 That is 22 min 51 s, over the 20-minute goal on six threads; the flow
 through global placement took 12 min 48 s of it.
+
+A clean clone of 04f85ce, with the longer ``allocation`` run, passed on 14
+threads with nothing else running:
+
+.. code-block:: text
+
+   test: test-model passed at 1 s
+   test: test-signoff passed at 790 s
+   test: test-flow passed at 863 s
+   test: test-cases passed at 1081 s
+   test: 4 passed, 0 failed in 1081 s
+
+That is 18 min 1 s. Sign-off's mutants check caught 28 of 30 mutants and 17
+of 20 in control logic.

@@ -171,8 +171,8 @@ Every open item stands in `signoff/pending`.
 | workload drained | 100% | 100.00% | sign-off bench in a CI dry run of 06fe7e2 |
 | workload slices | at least 16 | 20 | sign-off bench in a CI dry run of 06fe7e2 |
 | workload peak occupancy | at least 15 blocks under the watermark of 476 | 277 blocks, 199 under | sign-off bench in a CI dry run of 06fe7e2; reference model 290 |
-| coverage of the RTL | 90% of lines and of branches | 99.72% of lines, 99.13% of branches | sign-off coverage in a CI dry run of 06fe7e2 |
-| mutants caught | 85% of all, 70% in control logic | 27 of 30 (survivors 11 and 24 argued equivalent in `tb/README.rst`; 23 caught by the bench since 71d220d, not yet in a sign-off run), 17 of 20 in control (98 caught by the data bank check only, 107 and 110 argued equivalent; 1 proved equivalent in each set) | sign-off mutants in a CI dry run of 06fe7e2 |
+| coverage of the RTL | 90% of lines and of branches | 99.72% of lines, 99.13% of branches | sign-off coverage in a CI dry run of 04f85ce |
+| mutants caught | 85% of all, 70% in control logic | 28 of 30 (survivors 11 and 24 argued equivalent in `tb/README.rst`), 17 of 20 in control (98 caught by the data bank check only, 107 and 110 argued equivalent; 1 proved equivalent in each set) | sign-off mutants in a CI dry run of 04f85ce (RTL of e7b4791) |
 | cells after synthesis | at most 250,000 | 206,162 in all for e7b4791 (run-28, the synthesis log; sign-off's size check not yet run on it); 133,671 in all, 125,012 logic cells for 1430de6 | run-28 synthesis; sign-off size of the gate-18 final layout (run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.8% (run-22 51.8%, run-20b 51.3%) | our utilization check on the run-24 final layout (4e44cb9) |
