@@ -730,8 +730,13 @@ each, with one write port and one read port. The read port registers the
 selected row of each eighth of the table at the read, and the eighth is
 selected behind that register in the next cycle. Each lane has a 16-entry queue
 of link writes in the buffer manager, drained round-robin at one write per
-cycle. A lane makes at most 16 + W / 8 link writes in any W cycles, so with the
-drain shared fairly among four lanes no queue holds more than 16 entries.
+cycle. A lane makes at most one link write per cycle, and a channel writes
+again only after eight more half words, so a lane makes at most
+(W + 7 x CHANNELS) / 8 link writes in any W cycles. The round-robin drains a
+queue that holds entries at least once in every four cycles, the first time
+within four cycles of its first write, so a queue holds at most
+CHANNELS - (CHANNELS - 1) / 4 entries (rounded down), which is 16 at 20
+channels and equals its depth.
 
 Unit interfaces
 ---------------

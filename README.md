@@ -107,8 +107,8 @@ off: 26 checks pass, antenna, recovery and hold among them, and two are
 open: setup at ss -0.309 ns on 27 endpoints (3.52 ns in all), worst the
 lane 3 word frame into segmenter 3's fair share stage, and 2 slew pins
 with 1 load pin on one buffer manager net, within 8 ps and 0.7 fF of
-their limits. `runs/signoff.csv` holds its figures. The views, the lane
-report document and the clock report figures below are still run-24's.
+their limits. `runs/signoff.csv` holds its figures. The views and the lane
+report document are still run-24's.
 The RTL has since been repaired for five faults, and no layout of the
 repaired RTL exists yet, so every layout and sign-off figure in this README
 is of the RTL of 32b477d. The repairs:
