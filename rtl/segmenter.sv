@@ -130,8 +130,9 @@ module segmenter #(
     end
   end
 
-  // Each channel's share is selected by its quota a cycle ahead, so that the decode stage takes it
-  // as it takes the channel's occupancy.
+  // Each channel's share is selected by its quota a cycle ahead of the block decision, which takes it
+  // by the staged channel. The quota of a half word decided in the cycle of the close is thus the one
+  // that the close has made active.
   logic [9:0] channel_share [CHANNELS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,22 +148,19 @@ module segmenter #(
   end
 
   // DECODE STAGE
-  // The channel's occupancy and share are taken here, and compared in the decision stage, so
+  // The channel's occupancy is taken here, and compared with its share in the decision stage, so
   // that the compare does not follow the lane word's wire in the same cycle.
   local_t              current_channel;
   local_t              decode_channel;
   logic [CHANNELS-1:0] decode_select;
-  logic [9:0]          decode_share;
   logic [9:0]          decode_occupancy;
 
   assign decode_channel = word_frame ? word_data[15:11] : current_channel;
 
   always_comb begin
-    decode_share = '0;
     decode_occupancy = '0;
     for (int i = 0; i < CHANNELS; i++) begin
       decode_select[i] = decode_channel == local_t'(i);
-      decode_share = decode_share | ({10{decode_select[i]}} & channel_share[i]);
       decode_occupancy = decode_occupancy | ({10{decode_select[i]}} & occupancy[i]);
     end
   end
@@ -170,7 +168,6 @@ module segmenter #(
   logic [CHANNELS-1:0] stage_select;      // channel of the staged word, none when no word
   logic [15:0]         stage_half;
   logic [9:0]          stage_occupancy;
-  logic [9:0]          stage_share;
   logic                stage_forward;     // the word ahead took a block of this channel
   logic [CHANNELS-1:0] channel_take;
 
@@ -192,7 +189,6 @@ module segmenter #(
     if (word_valid) begin
       stage_half <= word_data;
       stage_occupancy <= decode_occupancy;
-      stage_share <= decode_share;
     end
   end
 
@@ -202,8 +198,10 @@ module segmenter #(
   logic [8:0]  lookup_chain;
   logic [15:0] lookup_pending;
   logic [15:0] lookup_loss;
+  logic [9:0]  lookup_share;
 
   always_comb begin
+    lookup_share = '0;
     lookup_length = '0;
     lookup_first = '0;
     lookup_chain = '0;
@@ -215,6 +213,7 @@ module segmenter #(
       lookup_chain = lookup_chain | ({9{stage_select[i]}} & chain_block[i]);
       lookup_pending = lookup_pending | ({16{stage_select[i]}} & pending[i]);
       lookup_loss = lookup_loss | ({16{stage_select[i]}} & loss[i]);
+      lookup_share = lookup_share | ({10{stage_select[i]}} & channel_share[i]);
     end
   end
 
@@ -254,7 +253,7 @@ module segmenter #(
     end
   end
 
-  assign over_share = {1'b0, stage_occupancy} + 11'(stage_forward) >= {1'b0, stage_share};
+  assign over_share = {1'b0, stage_occupancy} + 11'(stage_forward) >= {1'b0, lookup_share};
   assign refused = hand_empty || (above_watermark && over_share);
   assign word_length = close ? '0 : lookup_length;
   assign take = |channel_take;

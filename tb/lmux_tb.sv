@@ -243,6 +243,9 @@ module lmux_tb #(
     int      ruled_cuts;
     int      cut_low [int];
     int      cut_high [int];
+    bit      cut_first [int];
+    int      cut_first_checked;
+    int      lost [int];
     ConfigHistory settings;
     int      map_index;
     logic [NCH-1:0] last_map;
@@ -270,6 +273,7 @@ module lmux_tb #(
       last_map_close = 0.0;
       checked_lengths = 0;
       occupancy_checked = 0;
+      cut_first_checked = 0;
       ruled = 0;
       ruled_cuts = 0;
       timing_known = 1;
@@ -444,6 +448,7 @@ module lmux_tb #(
         if (need_drop[channel] && start == 0)
           fail($sformatf("channel %0d: slice %0d was flagged truncated but no half word was dropped", channel, slice - 1));
         dropped[channel] += start;
+        lost[key - NCH] = start;
         for (int i = 0; i < start; i++)
           void'(expected[channel].pop_front());
         need_drop[channel] = 0;
@@ -494,7 +499,12 @@ module lmux_tb #(
           ruled_cuts++;
         if (debug && micro.truncated)
           $display("[%0.3f ns] slice %0d channel %0d cut at %0d", $realtime, slice, channel, micro.length);
-        if (cut_low.exists(key)) begin
+        if (cut_first.exists(key)) begin
+          cut_first_checked++;
+          if (micro.length != 0 || !micro.truncated)
+            fail($sformatf("slice %0d channel %0d: length %0d truncated %0d, its quota of 0 from the close must cut it at the first half word",
+                           slice, channel, micro.length, micro.truncated));
+        end else if (cut_low.exists(key)) begin
           if (micro.length < cut_low[key] || micro.length > cut_high[key] || (cut_low[key] > 0 && !micro.truncated))
             fail($sformatf("slice %0d channel %0d: length %0d truncated %0d, the fair share cuts it at %0d to %0d",
                            slice, channel, micro.length, micro.truncated, cut_low[key], cut_high[key]));
@@ -1625,6 +1635,19 @@ module lmux_tb #(
       fail($sformatf("%s: STATUS %h, unlisted bits set", where, value));
   endtask
 
+  // the copy of a configuration write must end within 12 APB cycles
+  task automatic wait_copy(string where);
+    logic [31:0] value;
+    realtime written;
+    written = apb_last_access;
+    read_status(value);
+    while (value[8] && apb_last_setup <= written + 13 * APB_PERIOD)
+      read_status(value);
+    if (value[8])
+      fail($sformatf("%s: STATUS %h, copy flag still set %0.1f ns after the write", where, value,
+                     apb_last_setup - written));
+  endtask
+
   // RESETS
   // Both resets start high and fall at time zero. A pin that is low from its declaration gives no falling edge, so
   // from a start of ones the synchronizers would read released and the core would run unreset up to its first edge.
@@ -2336,12 +2359,16 @@ module lmux_tb #(
   localparam int FULL_CHANNEL = CHANNELS + 1;
   localparam int FULL_LENGTH = 4400;
   localparam int FULL_SPAN = 9 * WINDOW;
+  localparam int DROP_LENGTH = 420;
+  localparam int DROP_STREAM = 7 * DROP_LENGTH / 2;
 
   task automatic test_quotas();
     window_t plan;
     window_t hot;
     int quotas [NCH];
     int slice;
+    int loss;
+    int expected;
     logic [31:0] value;
 
     apb_write(SLICE_LENGTH, 1000);
@@ -2424,9 +2451,64 @@ module lmux_tb #(
     marker_after(FULL_SPAN);
     board.cut_rules[model.closes + 1] = 1;
     marker_after();
+
+    // Channel 0 of lane 0 streams without a break across watchdog closes, so a half word of it is decided in
+    // every close cycle. Its quota falls from 15 to 0 at one close and rises again at the next. The slice
+    // between must be cut at its first half word and lose every half word to the loss counter.
+    apb_write(WATERMARK, 0);
+    foreach (quotas[c])
+      quotas[c] = 15;
+    write_quotas(quotas);
+    apb_write(SLICE_LENGTH, DROP_LENGTH);
+    wait_copy("quota drop setup");
+    marker_after();
+    wait_cycles(8);
+    source[0].restart();
+    source[0].push_exact(0, DROP_STREAM);
+    wait_close(1);
+    slice = model.closes + 1;
+    board.cut_rules[slice - 1] = 1;
+    board.cut_rules[slice] = 1;
+    board.cut_first[slice * NCH] = 1;
+    board.cut_rules[slice + 1] = 1;
+    wait_cycles(40);
+    counter_read(0, value);
+    loss = value[15:0];
+    write_quota(0, 0);
+    wait_copy("quota drop");
+    if (model.closes != slice - 1)
+      fail($sformatf("bench: the copy of quota 0 ended after the close of slice %0d", slice));
+    wait_close(1);
+    wait_cycles(40);
+    write_quota(0, 15);
+    wait_copy("quota rise");
+    if (model.closes != slice)
+      fail($sformatf("bench: the copy of quota 15 ended after the close of slice %0d", slice + 1));
+    wait_close(1);
+    wait_cycles(40);
+    counter_read(0, value);
+    wait_processed(slice + 1);
+
+    // every half word of the slice, as the frames of this slice and the next one bound it
+    expected = int'(DROP_LENGTH * core_period / LANE_PERIOD);
+    if (!board.lost.exists(slice * NCH))
+      fail($sformatf("slice %0d channel 0: no loss recorded after the quota of 0", slice));
+    else begin
+      if (int'(value[15:0]) - loss != board.lost[slice * NCH])
+        fail($sformatf("slice %0d channel 0: loss counter rose from %0d to %0d, %0d half words of the slice were dropped",
+                       slice, loss, value[15:0], board.lost[slice * NCH]));
+      if (board.lost[slice * NCH] < expected - 2 || board.lost[slice * NCH] > expected + 2)
+        fail($sformatf("slice %0d channel 0: %0d half words dropped, the slice holds %0d", slice,
+                       board.lost[slice * NCH], expected));
+      $display("FIGURE quotas_drop_lost_words %0d", board.lost[slice * NCH]);
+    end
+
     drain();
     finish_checks();
     check_counters();
+    if (board.cut_first_checked != 1)
+      fail($sformatf("bench: %0d microslices checked for a cut at the first half word, expected 1",
+                     board.cut_first_checked));
     if (board.occupancy_checked != 1)
       fail($sformatf("bench: %0d occupancy reads checked against their microslice, expected 1",
                      board.occupancy_checked));

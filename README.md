@@ -109,7 +109,7 @@ lane 3 word frame into segmenter 3's fair share stage, and 2 slew pins
 with 1 load pin on one buffer manager net, within 8 ps and 0.7 fF of
 their limits. `runs/signoff.csv` holds its figures. The views and the lane
 report document are still run-24's.
-The RTL has since been repaired for five faults, and no layout of the
+The RTL has since been repaired for six faults, and no layout of the
 repaired RTL exists yet, so every layout and sign-off figure in this README
 is of the RTL of 32b477d. The repairs:
 
@@ -135,6 +135,11 @@ is of the RTL of 32b477d. The repairs:
   burst starts with no idle link cycle.
 - Each end of the configuration and counter handshakes is reset by its own
   domain only, so neither reset can tear a register of the other domain.
+- The segmenter's block decision takes each channel's fair share by the
+  staged channel from a register loaded from the active quota a cycle
+  before, so a quota that a close makes active decides the first half word
+  of the new slice. Before, that half word was judged with the previous
+  slice's quota.
 
 The queues brought the flops to 35,378, so the block now has 23 scan chains
 (18 for the core) to keep every chain within 2,000 flops, and `scan_in` and
