@@ -220,9 +220,9 @@ whether the microslice may grow. With ``free = 512 - total occupancy``:
 
 Total occupancy counts a block from the second cycle after its grant. A
 change of the total reaches the watermark comparison one cycle later and the
-fair share three cycles later, since the share of every channel is selected
-by its quota a cycle ahead of the block decision. A quota that a close makes
-active thus decides the first half word of the new slice. A block that the same channel took
+fair share two cycles later. The decode stage takes the channel's quota with
+its occupancy, so a quota that a close makes active decides the first half
+word of the new slice. A block that the same channel took
 in the previous cycle is counted at once. A truncated microslice keeps the words that it has stored, sets
 its truncation flag, and drops every later half word of the slice. Each
 dropped half word is counted in the channel's 16-bit loss counter, which
@@ -236,8 +236,8 @@ Write path
 The write path takes these core cycles:
 
 #. ``lane_rx``: FIFO read into the lane word register.
-#. ``segmenter``: decode, which takes the channel's occupancy into the stage
-   registers.
+#. ``segmenter``: decode, which takes the channel's occupancy and quota into
+   the stage registers.
 #. ``segmenter``: the comparison of occupancy and the channel's fair share, the block
    decision, which each channel makes from its own state, then channel state
    lookup and packing. A completed word with its bank and row is pushed to the

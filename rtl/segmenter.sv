@@ -130,44 +130,42 @@ module segmenter #(
     end
   end
 
-  // Each channel's share is selected by its quota a cycle ahead of the block decision, which takes it
-  // by the staged channel. The quota of a half word decided in the cycle of the close is thus the one
-  // that the close has made active.
-  logic [9:0] channel_share [CHANNELS];
+  // Each channel's quota as one of sixteen, from the active configuration
+  logic [15:0] quota_select [CHANNELS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < CHANNELS; i++) begin
-        channel_share[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < CHANNELS; i++) begin
-        channel_share[i] <= fair_share[quota[i]];
-      end
+  always_comb begin
+    for (int i = 0; i < CHANNELS; i++) begin
+      quota_select[i] = 16'(1) << quota[i];
     end
   end
 
   // DECODE STAGE
-  // The channel's occupancy is taken here, and compared with its share in the decision stage, so
-  // that the compare does not follow the lane word's wire in the same cycle.
+  // The channel's occupancy and quota are taken here, and its share is compared in the decision
+  // stage, so that the compare does not follow the lane word's wire in the same cycle. The quota is
+  // the one active in the decode cycle, which for the half word decided at a close is the one that
+  // the close has made active.
   local_t              current_channel;
   local_t              decode_channel;
   logic [CHANNELS-1:0] decode_select;
   logic [9:0]          decode_occupancy;
+  logic [15:0]         decode_quota;
 
   assign decode_channel = word_frame ? word_data[15:11] : current_channel;
 
   always_comb begin
     decode_occupancy = '0;
+    decode_quota = '0;
     for (int i = 0; i < CHANNELS; i++) begin
       decode_select[i] = decode_channel == local_t'(i);
       decode_occupancy = decode_occupancy | ({10{decode_select[i]}} & occupancy[i]);
+      decode_quota = decode_quota | ({16{decode_select[i]}} & quota_select[i]);
     end
   end
 
   logic [CHANNELS-1:0] stage_select;      // channel of the staged word, none when no word
   logic [15:0]         stage_half;
   logic [9:0]          stage_occupancy;
+  logic [15:0]         stage_quota;       // one of sixteen
   logic                stage_forward;     // the word ahead took a block of this channel
   logic [CHANNELS-1:0] channel_take;
 
@@ -189,6 +187,7 @@ module segmenter #(
     if (word_valid) begin
       stage_half <= word_data;
       stage_occupancy <= decode_occupancy;
+      stage_quota <= decode_quota;
     end
   end
 
@@ -202,6 +201,9 @@ module segmenter #(
 
   always_comb begin
     lookup_share = '0;
+    for (int q = 0; q < 16; q++) begin
+      lookup_share = lookup_share | ({10{stage_quota[q]}} & fair_share[q]);
+    end
     lookup_length = '0;
     lookup_first = '0;
     lookup_chain = '0;
@@ -213,7 +215,6 @@ module segmenter #(
       lookup_chain = lookup_chain | ({9{stage_select[i]}} & chain_block[i]);
       lookup_pending = lookup_pending | ({16{stage_select[i]}} & pending[i]);
       lookup_loss = lookup_loss | ({16{stage_select[i]}} & loss[i]);
-      lookup_share = lookup_share | ({10{stage_select[i]}} & channel_share[i]);
     end
   end
 

@@ -135,11 +135,10 @@ is of the RTL of 32b477d. The repairs:
   burst starts with no idle link cycle.
 - Each end of the configuration and counter handshakes is reset by its own
   domain only, so neither reset can tear a register of the other domain.
-- The segmenter's block decision takes each channel's fair share by the
-  staged channel from a register loaded from the active quota a cycle
-  before, so a quota that a close makes active decides the first half word
-  of the new slice. Before, that half word was judged with the previous
-  slice's quota.
+- The segmenter takes each half word's quota in its decode stage and
+  selects the fair share by it in the block decision, so a quota that a
+  close makes active decides the first half word of the new slice. Before,
+  that half word was judged with the previous slice's quota.
 
 The queues brought the flops to 35,378, so the block now has 23 scan chains
 (18 for the core) to keep every chain within 2,000 flops, and `scan_in` and
