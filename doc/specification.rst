@@ -267,7 +267,9 @@ Each lane has one write queue per bank, a head register and the entries
 behind it, so a word waits only behind earlier words of its lane for the same
 bank. Words of one lane for different banks go to different rows, so their
 order does not matter. The depth of each queue, head register included, is
-``ceil(5 x CHANNELS / 4) + 5``.
+``ceil(5 x CHANNELS / 4) + 5``. Each entry behind the head register has a
+clock gate of its own, opened by a write to it, so its flops need no hold
+multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -958,6 +960,13 @@ quarter nodes. Eight inverters along that spine each carry the clock about
 them. The
 eighths lie 2.2 to 2.9 mm from the centre, so each branch inverter is placed
 along the spine to give every branch the median length.
+
+The write queues have 304 entry gates at 12 channels (16 queues of 19
+entries), each with 41 flops. Their flops stay where global placement puts
+them, since gathered into blocks they overflowed global route, and each gate
+drives clkbuf_8 leaves for up to 14 of its flops within 120 um, at the
+centroids of their groups. The entry gates hang from the gate groups like the
+row gates.
 
 Trunk, gate branch and tap nets carry a non-default rule of 0.6 um width and
 spacing on met3 and met4, twice the minimum, which lowers their coupling

@@ -259,7 +259,8 @@ foreach net $quarters {
 # GATE QUARTERS
 # A gate moves to the centre of its flops and drives clkbuf_16 leaves beside it for up to five flops
 # each. A row's nine flops lie up to 900 um apart, so flops that span more than 500 um are split
-# further, which keeps their clock-pin slew within 150 ps at tt.
+# further, which keeps their clock-pin slew within 150 ps at tt. A write queue entry's 41 flops
+# take tap leaves instead, clkbuf_8 at the centroids of their groups.
 # A gate and its leaf buffer take about as long as a tap inverter, a mid and a leaf buffer together,
 # so the gates hang one level below the band. Gate quarter inverters beside the quarter inverter
 # drive clkbuf_16 groups of up to 16 gates of their band and side, at most 16 groups each.
@@ -268,6 +269,7 @@ foreach net $quarters {
 # latest by 0.6 ns.
 set gate_leaf_size 5
 set gate_leaf_span 500
+set gate_row_flops 9
 set gate_group_master sky130_fd_sc_hd__clkbuf_16
 set gate_group_size 16
 set gate_group_span 400
@@ -288,7 +290,12 @@ foreach iterm $gates {
             [expr {round(($core_bottom + $row * $row_height) * $micron)}]
         $gate setOrient [expr {$row % 2 ? "MX" : "R0"}]
         set name clock_gate_leaf_[string map {/ _ [ _ ] _ . _ \\ {}} [$gate getName]]
-        drive_groups $name $leaf_gate_master $output [cluster $flops $gate_leaf_size $gate_leaf_span] [list $x $y]
+        if {[llength $flops] > $gate_row_flops} {
+            drive_groups $name $leaf_master $output \
+                [cluster $flops $env(CTS_CLUSTER_SIZE) [expr {2 * $env(CTS_CLUSTER_DIAMETER)}]]
+        } else {
+            drive_groups $name $leaf_gate_master $output [cluster $flops $gate_leaf_size $gate_leaf_span] [list $x $y]
+        }
     }
     lassign [pin_xy $iterm] x y
     set key [list [expr {$y < $middle ? "south" : "north"}] [expr {$x < $centre_x ? "west" : "east"}]]

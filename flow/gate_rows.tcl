@@ -39,12 +39,16 @@ proc row_flops {gate} {
     return $flops
 }
 
+# Only gates of up to a block's flops are rows. The write queue entries, 41 flops on a gate each,
+# stay where global placement puts them: gathered into clusters of blocks they overflowed global route.
+set columns 3
+set rows 3
 set gates {}
 set flop_width 0
 foreach inst [$block getInsts] {
     if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
     set flops [row_flops $inst]
-    if {[llength $flops] < 2} continue
+    if {[llength $flops] < 2 || [llength $flops] > $columns * $rows} continue
     foreach flop $flops { set flop_width [expr {max($flop_width, [[$flop getMaster] getWidth])}] }
     lappend gates [list $inst $flops]
 }
@@ -53,8 +57,6 @@ if {![llength $gates]} {
 }
 
 # Slot grid: a block of 3 x 3 flops and one free site column and row beside it.
-set columns 3
-set rows 3
 set slot_width [expr {$columns * $flop_width + $site}]
 set slot_height [expr {($rows + 1) * $row}]
 set slot_columns [expr {([$core xMax] - [$core xMin]) / $slot_width}]

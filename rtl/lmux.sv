@@ -397,6 +397,7 @@ module lmux #(
   write_xbar #(.CHANNELS(CHANNELS)) u_write_xbar (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .wq_push          (wq_push),
     .wq_token         (wq_token),
     .wq_bank          (wq_bank),

@@ -4,6 +4,7 @@ module write_xbar #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // WRITE QUEUES
   input  logic [3:0]             wq_push,
@@ -146,15 +147,37 @@ module write_xbar #(
     end
   end
 
+  // STORE ENTRIES
+  // Every accepted word is written at the store's write pointer, which then points to a free entry,
+  // so the write enables depend on the push register and the pointer alone. A word that goes
+  // straight to the head leaves the pointer where it is. Each entry has a clock gate of its own,
+  // so its flops need no hold multiplexer.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
+        logic   entry_clock;
+        entry_t value;
+
+        clock_gate u_entry_gate (
+          .clk         (clk),
+          .enable      (accept[lane][b] && store_write[lane][b] == pointer_t'(e)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+          value <= push_entry[lane];
+        end
+
+        assign queue_store[lane][b][e] = value;
+      end
+    end
+  end
+
+  // HEAD REGISTERS
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int b = 0; b < BANKS; b++) begin
-        // Every accepted word is written at the store's write pointer, which then points to a free
-        // entry, so the write enables depend on the push register and the pointer alone. A word
-        // that goes straight to the head leaves the pointer where it is.
-        if (accept[lane][b]) begin
-          queue_store[lane][b][store_write[lane][b]] <= push_entry[lane];
-        end
         if (refill[lane][b]) begin
           head[lane][b] <= head_next[lane][b];
         end
