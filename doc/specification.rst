@@ -935,8 +935,9 @@ inverters in the channel between D0 and D1, one for each band and direction.
 Each band inverter runs 1.4 mm along its band to a quarter point, where two
 inverters each drive two taps a sixteenth of the strip either side of an
 eighth point. Every register and SRAM clock pin goes to the nearest tap of its
-band. The two south taps at the east end would carry only 65 registers and run
-early, so they are removed and their sinks join the next tap.
+band. A tap with fewer than 150 sinks would run early, so it is removed and
+its sinks hang from a light tap at its place on the quarter of the nearest
+full tap.
 
 Below each tap, eight clkinv_8 (four on taps with fewer than 100 leaves) drive
 clkbuf_8 leaves. A leaf holds at most 14 clock pins (``CTS_CLUSTER_SIZE``)
@@ -964,7 +965,7 @@ along the spine to give every branch the median length.
 The write queues have 304 entry gates at 12 channels (16 queues of 19
 entries), each with 41 flops. Their flops stay where global placement puts
 them, since gathered into blocks they overflowed global route, and each gate
-drives clkbuf_8 leaves for up to 14 of its flops within 120 um, at the
+drives clkbuf_16 leaves for up to 14 of its flops within 300 um, at the
 centroids of their groups. The entry gates hang from the gate groups like the
 row gates.
 

@@ -212,8 +212,10 @@ foreach iterm $sinks {
 }
 
 # A tap with few sinks would run early on a quarter of its own. Its quarter is the one of the nearest
-# tap with enough sinks, and it is rebuilt there below as a light tap.
-set min_tap_sinks 300
+# tap with enough sinks, and it is rebuilt there below as a light tap. The south taps east of the
+# middle carry 160 to 260 registers, the rest of their band's flops being behind write queue entry
+# gates; at a bar of 300 five of them hung from one quarter, whose inverter then took 0.83 ns.
+set min_tap_sinks 150
 set adopted [dict create]
 set kept {}
 foreach tap $taps {
@@ -260,7 +262,8 @@ foreach net $quarters {
 # A gate moves to the centre of its flops and drives clkbuf_16 leaves beside it for up to five flops
 # each. A row's nine flops lie up to 900 um apart, so flops that span more than 500 um are split
 # further, which keeps their clock-pin slew within 150 ps at tt. A write queue entry's 41 flops
-# take tap leaves instead, clkbuf_8 at the centroids of their groups.
+# lie up to 600 um apart and take clkbuf_16 leaves at the centroids of groups of up to 14 flops
+# within 300 um. With clkbuf_8 leaves within 120 um an entry gate drove 11 leaves and took 1.04 ns.
 # A gate and its leaf buffer take about as long as a tap inverter, a mid and a leaf buffer together,
 # so the gates hang one level below the band. Gate quarter inverters beside the quarter inverter
 # drive clkbuf_16 groups of up to 16 gates of their band and side, at most 16 groups each.
@@ -270,6 +273,7 @@ foreach net $quarters {
 set gate_leaf_size 5
 set gate_leaf_span 500
 set gate_row_flops 9
+set gate_entry_span 300
 set gate_group_master sky130_fd_sc_hd__clkbuf_16
 set gate_group_size 16
 set gate_group_span 400
@@ -291,8 +295,8 @@ foreach iterm $gates {
         $gate setOrient [expr {$row % 2 ? "MX" : "R0"}]
         set name clock_gate_leaf_[string map {/ _ [ _ ] _ . _ \\ {}} [$gate getName]]
         if {[llength $flops] > $gate_row_flops} {
-            drive_groups $name $leaf_master $output \
-                [cluster $flops $env(CTS_CLUSTER_SIZE) [expr {2 * $env(CTS_CLUSTER_DIAMETER)}]]
+            drive_groups $name $leaf_gate_master $output \
+                [cluster $flops $env(CTS_CLUSTER_SIZE) $gate_entry_span]
         } else {
             drive_groups $name $leaf_gate_master $output [cluster $flops $gate_leaf_size $gate_leaf_span] [list $x $y]
         }
