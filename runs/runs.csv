@@ -59,3 +59,7 @@ run-25,lmux,12,"flow of 284801e through global route and 2b30465 from the route 
 run-26,lmux,12,"flow of aba3c48 (the five RTL repairs) and 71d1327 (23 scan chains) from an empty build folder: synthesis 185,720 cells, global placement with 23 chains (the first attempt stopped on a 2,789-flop chain), detailed placement and repair; stopped in the tree stage; setup from the placement report",185720,35378,,,-5.654,-8490.6,,,+0.105,not routed,not routed,run_26.rst
 run-27,lmux,12,"flow of 9215bb7 (allocation slots, write queue room without the same-cycle push) through detailed placement and repair; setup from the placement report",195277,,,44.6,-2.766,-977.4,,,+0.136,not routed,not routed,run_27.rst
 run-28,lmux,12,"flow of e7b4791 (strip cycles shortened): detailed placement and repair, the tree, then global route stopped after 137 overflow iterations in three hours; setup from the placement report and the tree stage",206162,,,46.6,-0.992,-85.5,,,+0.058,not cleared after 137 iterations (stopped),not routed,run_28.rst
+run-29,lmux,12,"flow of 50ce34b (RTL of e7b4791) through global placement, then global route with five overflow iterations to map the congestion; no repair or tree",206162,,,46.6,,,,,,"51,764 (71.5% usage, 20.9 m) after five iterations",not routed,run_29.rst
+run-30a,lmux,12,"50ce34b with a clock gate on each write queue entry, entries gathered at their gates; global placement and global route with five overflow iterations",177789,,,42.7,,,,,,"68,938 (69.0% usage, 20.1 m) after five iterations",not routed,run_30.rst
+run-30b,lmux,12,"as run-30a with the entries left where global placement puts them (the form of f68f899)",177789,,,42.7,,,,,,"2,489 (58.6% usage, 17.2 m) after five iterations",not routed,run_30.rst
+run-31,lmux,12,"flow of f68f899 from an empty build folder: placement, repair, the tree; global route stopped after 50 overflow iterations and 82 minutes; run-31b the tree of the next commit on the same placement; setup from the placement report",167690,,,40.9,-0.016,-0.026,,,+0.099,"not cleared after 50 iterations (stopped); 11,107 (63.9% usage, 19.0 m) after five iterations on run-31b's tree",not routed,run_31.rst

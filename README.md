@@ -126,10 +126,12 @@ is of the RTL of 32b477d. The repairs:
   channels (specification, Write path); a word that would still find no
   room truncates its microslice instead of being lost. Before, one 16-entry
   queue a lane overflowed at 16 and 20 channels and sent stale bank data
-  with a good CRC. The write crossbar is a third of the placed cell area
-  (637,000 um2 in run-27, against 190,000 in run-25). One entry store a lane
-  with per-bank index queues would save about a fifth of it by our estimate and has not been
-  built.
+  with a good CRC. Each entry of a queue has a clock gate of its own, so its
+  flops need no hold multiplexer. The write crossbar still holds 518,000 um2
+  at global placement (run-30b), against 636,000 without the gates and
+  190,000 in run-25. One entry store a lane with per-bank index queues would
+  save more by our estimate and has not been built, since it needs a bound
+  on a lane's words over all four banks.
 - The occupancy peak of COUNTER_DATA index 126 no longer lags the total.
 - The framer reloads a round one cycle earlier, so a round after a one-word
   burst starts with no idle link cycle.
@@ -158,8 +160,24 @@ units together and neither works in this OpenROAD at this size. Commit
 e7b4791 takes logic out of those cycles, and its placement (run-28,
 `runs/run_28.rst`) reads -0.99 ns (TNS 86 ns on 175 endpoints), and -0.35 ns
 after the tree. Its global route did not clear its overflow in three hours
-(137 iterations) and was stopped, so the repaired RTL has no routed layout
-and no sign-off yet.
+(137 iterations) and was stopped.
+
+Run-29 (`runs/run_29.rst`) mapped that congestion: a global route of the
+placement with five overflow iterations used 71.5% of the routing resources
+and left 51,764 gcells of overflow, spread over the bands and channels from
+1.5 to 4.8 mm, with 20.9 m of wire. Most of the write crossbar's 69,600
+cells were the hold multiplexers of its 12,464 store flops. Commit f68f899
+puts each store entry on a clock gate (run-30, `runs/run_30.rst`: 58.6%
+usage, 2,489 gcells after five iterations at global placement), and 0a8492d
+takes the quota in the segmenter's decode stage in place of a fair share
+register per channel. The flow of both (run-31, `runs/run_31.rst`) has
+167,690 cells, places at 40.9% with -0.016 ns of setup at ss after repair,
+and reaches -0.24 ns after the tree with the trunk of the next commit. Its
+global route still did not clear its overflow in 50 iterations (11,107
+gcells after five, 63.9% usage, about half of them nets over the macros at
+zero capacity) and was stopped, so the repaired RTL has no routed layout and
+no sign-off yet. The entry gates also made the clock later and more skewed
+(see the table).
 
 `make bench` runs two new runs (`allocation`, `tear`) and a longer
 `lockout`, and `make bench-channels` runs `allocation` at 16 and 20
