@@ -176,8 +176,9 @@ and reaches -0.24 ns after the tree with the trunk of the next commit. Its
 global route still did not clear its overflow in 50 iterations (11,107
 gcells after five, 63.9% usage, about half of them nets over the macros at
 zero capacity) and was stopped, so the repaired RTL has no routed layout and
-no sign-off yet. The entry gates also made the clock later and more skewed
-(see the table).
+no sign-off yet. The entry gates also made the clock later and more skewed:
+run-31b's tree reads 4.483 ns at the latest register and 1.312 ns derated
+skew (the table's core clock rows).
 
 `make bench` runs two new runs (`allocation`, `tear`) and a longer
 `lockout`, and `make bench-channels` runs `allocation` at 16 and 20
@@ -201,8 +202,8 @@ Every open item stands in `signoff/pending`.
 | setup at ss, func | slack at least 0 | -0.309 ns on 27 of 52,181 endpoints, 3.519 ns in all (open), worst `u_lane_rx3/word_frame_reg` to `u_segmenter3/stage_share[6]_reg`; recovery +0.032 ns; run-24 -0.699 ns on 26 endpoints and recovery -0.207 ns; run-22 -0.717 ns | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9); run-22 whole sign-off (ae086b1) |
 | setup at tt and ff, func; shift at every corner | slack at least 0 | +2.00 ns tt, +2.06 ns ff; shift +1.16 ns ss, +2.12 ns tt, +2.46 ns ff | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
 | hold at every corner, both modes | slack at least 0 | passes in both modes at every corner (worst +0.073 ns removal and +0.074 ns hold at ff); run-24 shift -0.062 ns tt on `scan_in[4]`, which run-25's shift round repaired | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9) |
-| core clock insertion at ss | at most 4.0 ns | 4.785 ns latest register, 4.182 ns latest SRAM clock pin (open), 3.966 ns after the tree; run-24 4.346 ns, run-22 4.339 ns, run-20b 5.38 ns, route-16 5.61 ns | our clock report on the run-25 final layout and 5_cts (script of this commit, checkout of 32b477d's build); run-24 4e44cb9 |
-| core clock skew at ss | at most 0.7 ns derated, every core clock sink | 1.428 ns over registers and SRAM clock pins (open), worst pair two buffer manager registers, worst with an SRAM pin 1.323 ns (`u_bank0` clk1 early); 0.733 ns after the tree; run-24 1.013 ns over registers only | our clock report on the run-25 final layout and 5_cts; run-24 (4e44cb9) |
+| core clock insertion at ss | at most 4.0 ns | present RTL: 4.483 ns latest register, 3.920 ns latest SRAM clock pin (open), run-31b's tree of 24861a4 on placement parasitics, no final layout; RTL of 32b477d: 4.785 ns latest register, 4.182 ns latest SRAM clock pin (open) on the run-25 final layout, 3.966 ns after the tree; run-24 4.346 ns, run-22 4.339 ns, run-20b 5.38 ns, route-16 5.61 ns | our clock report on run-31b's 5_cts (`runs/run_31.rst`); on the run-25 final layout and 5_cts (checkout of 32b477d's build); run-24 4e44cb9 |
+| core clock skew at ss | at most 0.7 ns derated, every core clock sink | present RTL: 1.312 ns over every core clock sink (open), run-31b's tree of 24861a4 on placement parasitics, no final layout; RTL of 32b477d: 1.428 ns over registers and SRAM clock pins on the run-25 final layout (open), worst pair two buffer manager registers, worst with an SRAM pin 1.323 ns (`u_bank0` clk1 early); 0.733 ns after the tree; run-24 1.013 ns over registers only | our clock report on run-31b's 5_cts (`runs/run_31.rst`); on the run-25 final layout and 5_cts; run-24 (4e44cb9) |
 | clock pin slew at tt | at most 150 ps | passes, worst 137 ps; run-22 14 of 25,255 pins over (worst 332 ps at `u_apb_regs/u_status_sync/stage1[1]_reg/CLK`) | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-22 whole sign-off (ae086b1) |
 | lane capture window, spread | met at both corners, spread at most 0.6 ns | setup margins at least 1.771 ns, hold at least 0.884 ns, spread at most 0.030 ns at both corners (`doc/lane_report.rst`) | our lane report on the run-24 final layout with sign-off's extraction (4e44cb9) |
 | lane clock minus data at ss | under 0.5 ns | at most 0.212 ns | our lane report on the run-24 final layout (4e44cb9) |
