@@ -76,7 +76,12 @@ export CTS_HOLD_MARGIN = 0.1
 # With the H-tree and the new reset and scan enable trees, 0.5 left 65 overflow in 52 gcells at the
 # macro row's top edge over descriptor bank 0 and at the bank 1 channel mouth (route-15); 0.45 on met1
 # routed that database with none, in 18 minutes (route-16a).
-export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.3 met3 0 met4 0
+# On the present RTL (run-32, 167,690 cells at 41%) 0.45 and 0.3 left 8,194 gcells of overflow after
+# five iterations on the repaired placement and 11,107 on the tree's database, mostly horizontal in the
+# north band over the descriptor banks and nets detoured over the macros at zero capacity; 0.25 and
+# 0.15 left 1,283 and 1,259, and the stage's global route ended with 1 gcell (then none). The detailed
+# router has less met1 in hand for pin access than at route-16a.
+export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.15 met3 0 met4 0
 # One gcell at bank 2's top edge keeps an overflow of 1 on its read data pins after every extra round
 # (rtl-17: 5 in 2 gcells, gate-18: 1), so the overflow is carried to the detailed router, which must
 # clear it. The stage still prints the count and keeps the report.
