@@ -63,3 +63,4 @@ run-29,lmux,12,"flow of 50ce34b (RTL of e7b4791) through global placement, then 
 run-30a,lmux,12,"50ce34b with a clock gate on each write queue entry, entries gathered at their gates; global placement and global route with five overflow iterations",177789,,,42.7,,,,,,"68,938 (69.0% usage, 20.1 m) after five iterations",not routed,run_30.rst
 run-30b,lmux,12,"as run-30a with the entries left where global placement puts them (the form of f68f899)",177789,,,42.7,,,,,,"2,489 (58.6% usage, 17.2 m) after five iterations",not routed,run_30.rst
 run-31,lmux,12,"flow of f68f899 from an empty build folder: placement, repair, the tree; global route stopped after 50 overflow iterations and 82 minutes; run-31b the tree of the next commit on the same placement; setup from the placement report",167690,,,40.9,-0.016,-0.026,,,+0.099,"not cleared after 50 iterations (stopped); 11,107 (63.9% usage, 19.0 m) after five iterations on run-31b's tree",not routed,run_31.rst
+run-32,lmux,12,"flow of 18f1ef1 (RTL of 34c4afb) from an empty build folder; global route with 0.25 of met1 and 0.15 of met2 reserved (e0a1782) and its repairs; detailed route ended in round 2",167690,,,40.9,-2.50,-33.24,,,+0.32,"none after the stage (42 in one gcell after 50 iterations); 8,194 after five iterations at repair with the old reserve","311,490 after round 0, 224,442 after round 1 (not finished)",run_32.rst

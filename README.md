@@ -175,8 +175,16 @@ register per channel. The flow of both (run-31, `runs/run_31.rst`) has
 and reaches -0.24 ns after the tree with the trunk of the next commit. Its
 global route still did not clear its overflow in 50 iterations (11,107
 gcells after five, 63.9% usage, about half of them nets over the macros at
-zero capacity) and was stopped, so the repaired RTL has no routed layout and
-no sign-off yet. The entry gates also made the clock later and more skewed:
+zero capacity) and was stopped. Run-32 (`runs/run_32.rst`) traced those
+nets: north-band nets detour through the row around the crowded band over
+the descriptor banks, and segmenter 2, pushed out of the full south band,
+crosses the row over bank 0. With 0.25 of met1 and 0.15 of met2 held back
+for the router (was 0.45 and 0.3), the same tree database routes globally
+without overflow (e0a1782), at -2.50 ns of setup at ss on SRAM read data
+wire-buffer chains after the stage's repairs. Its detailed route left 311,490 violations after round 0 and 224,442
+after round 1 and did not finish, so the repaired RTL has no routed layout
+and no sign-off yet; the last finished layout is run-25's, of the RTL of
+32b477d. The entry gates also made the clock later and more skewed:
 run-31b's tree reads 4.483 ns at the latest register and 1.312 ns derated
 skew (the table's core clock rows).
 
@@ -196,7 +204,7 @@ Every open item stands in `signoff/pending`.
 | workload peak occupancy | at least 15 blocks under the watermark of 476 | 277 blocks, 199 under | sign-off bench in a CI dry run of 06fe7e2; reference model 290 |
 | coverage of the RTL | 90% of lines and of branches | 99.72% of lines, 99.13% of branches | sign-off coverage in a CI dry run of 04f85ce |
 | mutants caught | 85% of all, 70% in control logic | 28 of 30 (survivors 11 and 24 argued equivalent in `tb/README.rst`), 17 of 20 in control (98 caught by the data bank check only, 107 and 110 argued equivalent; 1 proved equivalent in each set) | sign-off mutants in a CI dry run of 04f85ce (RTL of e7b4791) |
-| cells after synthesis | at most 250,000 | 206,162 in all for e7b4791 (run-28, the synthesis log; sign-off's size check not yet run on it); 133,671 in all, 125,012 logic cells for 1430de6 | run-28 synthesis; sign-off size of the gate-18 final layout (run of 29db870) |
+| cells after synthesis | at most 250,000 | present RTL: 167,690 in all (run-32, the synthesis log; sign-off's size check not yet run on it); 133,671 in all, 125,012 logic cells for 1430de6 | run-32 synthesis (18f1ef1); sign-off size of the gate-18 final layout (run of 29db870) |
 | core outline | 46% starting utilization, about 5:1; die area at most 6,230,000 um2 (goal) | 5,519 x 1,102 um core, 5,539 x 1,124 um die (6,227,698 um2) | route-13 |
 | utilization of the final layout | at most 68% | 51.8% (run-22 51.8%, run-20b 51.3%) | our utilization check on the run-24 final layout (4e44cb9) |
 | setup at ss, func | slack at least 0 | -0.309 ns on 27 of 52,181 endpoints, 3.519 ns in all (open), worst `u_lane_rx3/word_frame_reg` to `u_segmenter3/stage_share[6]_reg`; recovery +0.032 ns; run-24 -0.699 ns on 26 endpoints and recovery -0.207 ns; run-22 -0.717 ns | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9); run-22 whole sign-off (ae086b1) |
@@ -208,7 +216,7 @@ Every open item stands in `signoff/pending`.
 | lane capture window, spread | met at both corners, spread at most 0.6 ns | setup margins at least 1.771 ns, hold at least 0.884 ns, spread at most 0.030 ns at both corners (`doc/lane_report.rst`) | our lane report on the run-24 final layout with sign-off's extraction (4e44cb9) |
 | lane clock minus data at ss | under 0.5 ns | at most 0.212 ns | our lane report on the run-24 final layout (4e44cb9) |
 | slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (`u_buffer_manager/_35137_/Y` 1.502 ns against 1.497 ns, `u_buffer_manager/_35151_/A2` 1.505 ns against 1.5 ns) and 1 over the load limit (139 fF against 138.3 fF) on that net (open); run-24 2 slew pins at 1.528 ns | whole sign-off of the run-25 final layout (32b477d checkout, `--record`); run-24 whole sign-off (4e44cb9) |
-| global route overflow | none | none | run-20, 7038260 (`runs/run_20.rst`) |
+| global route overflow | none | present RTL: none after the stage's repairs (42 in one gcell after its 50 iterations, none after the incremental routes), with 0.25 of met1 and 0.15 of met2 held back; RTL of 32b477d: none | run-32 global-route stage (e0a1782, `runs/run_32.rst`); run-25 |
 | detailed route violations | none | 0 after the route stage and after each ECO route of run-25 (route stage 65 min on 14 threads, 25 antenna nets before the ECO); sign-off's routing check passes | run-25 route stage and ECO rounds (2b30465); whole sign-off of the run-25 final layout |
 | DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), no antenna net; run-24 1 antenna net, run-22 4; gate-18 5,936 DRC markers, 36 antenna nets | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
 | static IR drop | at most 3% per rail | 0.06% (1.1 mV worst); gate-18 0.061% | whole sign-off of the run-25 final layout (32b477d checkout, `--record`) |
