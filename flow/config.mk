@@ -48,6 +48,8 @@ export SCAN_MAX_CHAIN = 2000
 # target is set near the utilization and the cells cover the core.
 export PLACE_DENSITY = 0.35
 export GPL_ARGS =
+# Free sites kept on each side of every cell by legalization, for the router's pin access.
+export CELL_PAD_SITES = 0
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export REPAIR_MAX_FANOUT = 24

@@ -19,7 +19,7 @@ source $env(FLOW_SOURCE)/rc.tcl
 set_wire_rc -clock -resistance 3.4e-4 -capacitance 2.2e-4
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
 set_dont_use $env(DONT_USE_CELLS)
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+source $env(FLOW_SOURCE)/padding.tcl
 
 # CLOCK GATES
 # A row gate drives nine flops spread over up to 200 fF of wire; the smallest gate took 2.2 ns at ss there.
@@ -38,6 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+source $env(FLOW_SOURCE)/padding.tcl
 
 # LANE AND APB TREES
 clock_tree_synthesis -clk_nets $::tree_nets -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) \

@@ -37,8 +37,7 @@ repair_tie_fanout $env(TIE_CELL)/LO
 repair_tie_fanout $env(TIE_CELL)/HI
 
 # LEGALIZATION
-# conb_1 beside some cells breaks npc.2, so it keeps one site free on each side.
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+source $env(FLOW_SOURCE)/padding.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,6 +20,7 @@ source $env(FLOW_SOURCE)/scan_stitch.tcl
 
 # LEGALIZATION
 # The cells are made legal here, so that the checks and the early sign-off judge rows, taps and keep-outs.
+set_placement_padding -global -left $env(CELL_PAD_SITES) -right $env(CELL_PAD_SITES)
 set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
 detailed_placement
 

@@ -18,8 +18,10 @@ repair_timing -setup -setup_margin $env(LATE_REPAIR_MARGIN) -repair_tns $env(LAT
     -max_iterations $env(LATE_REPAIR_ITERATIONS) -max_utilization 70 -verbose
 
 # LEGALIZATION
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
-detailed_placement -incremental
+# Resized cells keep their place in an incremental legalization and can then break the padding, so
+# every cell is legalized again.
+source $env(FLOW_SOURCE)/padding.tcl
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -43,7 +43,7 @@ if {$antenna_nets > 0 && !$study} {
     if {$env(GRT_ALLOW_CONGESTION)} {
         set antenna_args -allow_congestion
     }
-    set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+    source $env(FLOW_SOURCE)/padding.tcl
     # The repair's incremental global route stopped with GRT-0183 (heap underflow in the 3D maze route
     # of a signal net) right after it had dropped the wire rule of two clock gate quarter nets
     # (GRT-0273), 42 minutes into the stage, on the first run from an empty build folder after

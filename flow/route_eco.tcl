@@ -225,7 +225,7 @@ proc finish_edits {label} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-    set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+    source $env(FLOW_SOURCE)/padding.tcl
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose

@@ -34,7 +34,7 @@ proc route_checked {report args} {
     }
 }
 
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+source $env(FLOW_SOURCE)/padding.tcl
 route_checked $env(FLOW_DIR)/reports/congestion.rpt -verbose
 
 # TIMING REPAIR
