@@ -80,7 +80,7 @@ threads with the stage's repairs and diodes):
    Total wire length on LAYER met3 = 3929801 um.
    Total wire length on LAYER met4 = 898035 um.
 
-ROUND1_RESULT
+Round 1 had left 273,059 violations at half of its work after 35 minutes.
 
 Global route of run-33p
 -----------------------

@@ -41,7 +41,7 @@ write side needs about 2.5 mm2 of band where the south band has 1.9 mm2.
 Run-33 (`runs/run_33.rst`) placed the present RTL twice more. With
 routability-driven placement, global route converged and round 0 of the
 detailed router still left 290,943 violations, three fifths of them on met1.
-ROUND1_README With one free site of padding beside every cell as well, the
+With one free site of padding beside every cell as well, the
 placer packed to 0.54 and global route did not clear its overflow in 50
 iterations. Global route gives met1 48.6% of its tracks on this RTL, where
 route-16a's layout, which routed clean, had 34.6%, and the two horizontal
