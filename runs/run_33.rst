@@ -113,8 +113,23 @@ moves overflow around (86 at placement, 1,216 at the tree) and round 0 left
 padding raises the placer's density to 0.54 and slows global route. Neither
 is taken into ``flow/config.mk``, and the padding option stays at 0.
 
-A larger met1 reserve alone moves the wire to met3,
-which is already at 60% and holds a fifth of the violations, so the
+A larger met1 reserve alone moves the wire to met3 and into detours. With
+run-32's old reserve of 0.45 and 0.3, five iterations on run-33r's tree
+database left 7,727 gcells of overflow (35 minutes on four threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            666198        502336           75.40%             6 /  1 / 3152
+   met2            893135        638484           71.49%             2 /  4 / 1713
+   met3            965310        681254           70.57%             5 /  1 / 2324
+   met4            671825        225174           33.52%             1 /  2 / 538
+   Total          3196468       2047248           64.05%            14 /  8 / 7727
+   [INFO GRT-0018] Total wirelength: 19117981 um
+
+Met1 falls to 38.5% of its tracks, but met3 rises from 59.9% to 70.6% and
+the wire grows from 17.9 m to 19.1 m (against five iterations with 0.25 and
+0.15). Met3 already holds a fifth of round 0's violations at 60%, so the
 horizontal demand itself has to fall by about a fifth, by shorter nets (the
 segmenters' crossings over banks 0 and 1 and the north band over the
 descriptor banks) or by fewer cells in the write queues.
