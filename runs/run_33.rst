@@ -80,7 +80,32 @@ threads with the stage's repairs and diodes):
    Total wire length on LAYER met3 = 3929801 um.
    Total wire length on LAYER met4 = 898035 um.
 
-Round 1 had left 273,059 violations at half of its work after 35 minutes.
+Round 1 took 82 minutes and left 204,095 (run-32: 224,442). It cleared
+met3 and met2 but hardly met1, which now holds four fifths:
+
+.. code-block:: text
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Cut Spacing        248      0      5      0     11      0      0
+   Metal Spacing        0  27785      0   4716      0   4556     18
+   Min Hole             0      9      0      2      0      0      0
+   Recheck              0     18      0      6      0      0      0
+   Short                0 134460     31  22323      2   9612    293
+
+The study stopped after round 1, as set. Its DRC report lists 20,332
+markers (16,732 on met1), fewer than the router's count, and two thirds of
+them lie west of bank 1 (x below 1,500 um), in both bands and in the row's
+west end, where the segmenters and lane receivers sit:
+
+.. image:: run33r_markers.png
+
+Markers by band and 500 um column (x from 0 um):
+
+.. code-block:: text
+
+   north   1120 2367 2406  821  400  467  362  385  303  224  387   20
+   row     1565 1091    2    0    0    0    0    0    0  158  405    4
+   south   1394 1729 1777 1024  615  286  248  240  184  153  187    8
 
 Global route of run-33p
 -----------------------
@@ -132,14 +157,18 @@ the wire grows from 17.9 m to 19.1 m (against five iterations with 0.25 and
 0.15). Met3 already holds a fifth of round 0's violations at 60%, so the
 horizontal demand itself has to fall by about a fifth, by shorter nets (the
 segmenters' crossings over banks 0 and 1 and the north band over the
-descriptor banks) or by fewer cells in the write queues.
+descriptor banks) or by fewer cells in the write queues. The markers add a
+local cause that a next run can act on alone: the router fails mostly at the
+west end, where routability-driven placement packs the segmenters, so padding
+or a lower density for those units only, which the padding option can give
+by instance, is the next placement to judge at round 0.
 
 Not done
 --------
 
 No detailed route to zero violations, ECO, final layout or sign-off of the
 present RTL; the last finished layout stays run-25's, of the RTL of 32b477d.
-The study route of run-33r had no timing repair or antenna diodes, and its
-DRC report was not written, since the session was ended before the
-router's last round. Run-33p's global-route stage was ended before its
+The study route of run-33r had no timing repair or antenna diodes and ran
+two rounds only. The padding of the segmenters alone has not been
+built or run. Run-33p's global-route stage was ended before its
 repairs, so its timing after global route is not known.

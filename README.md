@@ -40,14 +40,16 @@ write side needs about 2.5 mm2 of band where the south band has 1.9 mm2.
 
 Run-33 (`runs/run_33.rst`) placed the present RTL twice more. With
 routability-driven placement, global route converged and round 0 of the
-detailed router still left 290,943 violations, three fifths of them on met1.
-With one free site of padding beside every cell as well, the
-placer packed to 0.54 and global route did not clear its overflow in 50
-iterations. Global route gives met1 48.6% of its tracks on this RTL, where
-route-16a's layout, which routed clean, had 34.6%, and the two horizontal
-layers carry 22% more wire. That horizontal demand has to come down before the
-present RTL can route, and neither placement change does it, so neither is
-in `flow/config.mk`.
+detailed router still left 290,943 violations, three fifths of them on met1,
+and round 1 left 204,095, four fifths on met1, with two thirds of the report's
+markers west of bank 1, where the segmenters sit. With one free site of
+padding beside every cell as well, the placer packed to 0.54 and global route
+did not clear its overflow in 50 iterations. Global route gives met1 48.6% of
+its tracks on this RTL, where route-16a's layout, which routed clean, had
+34.6%, and the two horizontal layers carry 22% more wire. That horizontal
+demand has to come down before the present RTL can route, and neither
+placement change does it, so neither is in `flow/config.mk`. Padding for the
+segmenters alone has not been tried.
 
 ## RTL
 
@@ -112,7 +114,7 @@ sign-off" is the whole sign-off of run-25's final layout, run with
 | lane clock minus data at ss | under 0.5 ns | at most 0.207 ns | our lane report on run-25 |
 | slew, capacitance, fanout | none over their limits | 2 pins over the slew limit at ss (`u_buffer_manager/_35137_/Y` 1.502 ns against 1.497 ns, `u_buffer_manager/_35151_/A2` 1.505 ns against 1.5 ns) and 1 over the load limit (139 fF against 138.3 fF) on that net (open) | run-25 sign-off |
 | global route overflow | none | present RTL: none after the stage's repairs (42 in one gcell after its 50 iterations). RTL of 32b477d: none | run-32 (e0a1782), run-25 |
-| detailed route violations | none | present RTL: 311,490 after round 0, 224,442 after round 1, not finished (open); 290,943 after round 0 with routability-driven placement (study route, no repairs or diodes). RTL of 32b477d: 0 after the route stage and each ECO route | run-32, run-33r, run-25 (2b30465) |
+| detailed route violations | none | present RTL: 311,490 after round 0, 224,442 after round 1, not finished (open); 290,943 after round 0 and 204,095 after round 1 with routability-driven placement (study route, no repairs or diodes). RTL of 32b477d: 0 after the route stage and each ECO route | run-32, run-33r, run-25 (2b30465) |
 | DRC, LVS, antennas | none | DRC passes (236 KLayout rules), LVS passes (11 of 11, SRAMs as black boxes), no antenna net | run-25 sign-off |
 | static IR drop | at most 3% per rail | 0.06% (1.1 mV worst) | run-25 sign-off |
 | power at tt with the workload's activity | | 243.2 mW (SRAMs estimated from their typical view) | run-25 sign-off |
