@@ -64,5 +64,5 @@ run-30a,lmux,12,"50ce34b with a clock gate on each write queue entry, entries ga
 run-30b,lmux,12,"as run-30a with the entries left where global placement puts them (the form of f68f899)",177789,,,42.7,,,,,,"2,489 (58.6% usage, 17.2 m) after five iterations",not routed,run_30.rst
 run-31,lmux,12,"flow of f68f899 from an empty build folder: placement, repair, the tree; global route stopped after 50 overflow iterations and 82 minutes; run-31b the tree of the next commit on the same placement; setup from the placement report",167690,,,40.9,-0.016,-0.026,,,+0.099,"not cleared after 50 iterations (stopped); 11,107 (63.9% usage, 19.0 m) after five iterations on run-31b's tree",not routed,run_31.rst
 run-32,lmux,12,"flow of 18f1ef1 (RTL of 34c4afb) from an empty build folder; global route with 0.25 of met1 and 0.15 of met2 reserved (e0a1782) and its repairs; detailed route ended in round 2",167690,,,40.9,-2.50,-33.24,,,+0.32,"none after the stage (42 in one gcell after 50 iterations); 8,194 after five iterations at repair with the old reserve","311,490 after round 0, 224,442 after round 1 (not finished)",run_32.rst
-run-33r,lmux,12,"flow of 214534c (RTL of 34c4afb) from an empty build folder with GPL_ARGS=-routability_driven, to the tree; a study session on the tree database: global route with 0.25 of met1 and 0.15 of met2 reserved, then the detailed router without repairs or diodes (7 threads)",167690,,,,-0.30,-4.66,,,+0.10,"none after 50 iterations (study); 1,216 after five iterations on the tree database","290,943 after round 0 (study, not finished)",run_33.rst
+run-33r,lmux,12,"flow of 214534c (RTL of 34c4afb) from an empty build folder with GPL_ARGS=-routability_driven, to the tree; a study session on the tree database: global route with 0.25 of met1 and 0.15 of met2 reserved, then the detailed router without repairs or diodes (7 threads)",167690,,,,-0.30,-4.66,,,+0.10,"none after 50 iterations (study); 1,216 after five iterations on the tree database","290,943 after round 0, 204,095 after round 1 (study of two rounds)",run_33.rst
 run-33p,lmux,12,"as run-33r with one site of padding beside every movable cell (CELL_PAD_SITES=1, gpl -pad_left 1 -pad_right 1); global-route stage ended in its second pass",167690,,,,-0.49,-23.59,,,+0.10,"not cleared after 50 iterations (stopped in the second pass)",not routed,run_33.rst
