@@ -1,9 +1,11 @@
 Run-33: routability-driven placement and cell padding for the present RTL
 =========================================================================
 
-Run-33 is the flow of 214534c (the RTL of 34c4afb) from empty build folders
-on a new machine, in two placements built side by side on seven threads each
-with settings given on make's command line:
+Run-33 is the flow of the RTL of 34c4afb from empty build folders on a new
+machine, in two placements built side by side on seven threads each with
+settings given on make's command line. Run-33r ran the stages of 5a4072a
+(with the padding lines of 214534c at 0 sites, which change nothing), and
+run-33p those of 214534c:
 
 - run-33r: ``GPL_ARGS=-routability_driven``, no padding.
 - run-33p: ``GPL_ARGS="-routability_driven -pad_left 1 -pad_right 1"`` and
@@ -39,7 +41,8 @@ area, so run-33p places at a uniform 0.54.
 
 .. image:: run33_congestion.png
 
-On run-33r's tree database, 838 of the 1,193 overflow lie over the macros,
+On run-33r's tree database, 838 of the 1,193 overflow that the report lists
+(1,141 gcells) lie over the macros,
 almost all vertical over banks 0 and 1 (x 500 to 2,000 um). The segmenters
 (green) sit west in both bands and the write queues (red) fill the south
 band, so the segmenters' nets cross the row over the banks at zero
