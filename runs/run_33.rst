@@ -36,7 +36,8 @@ Placement and tree
 
 The overflow figures are ``global_route -allow_congestion
 -congestion_iterations 5`` with 0.25 and 0.15 held back, on the stage's own
-database, in a session of its own. The placer counts the padding as cell
+database, in a session of its own (``scripts/route_study.tcl`` with
+``STUDY_DRT_END=-1``). The placer counts the padding as cell
 area, so run-33p places at a uniform 0.54.
 
 .. image:: run33_congestion.png
@@ -52,7 +53,8 @@ run-32.
 Detailed route of run-33r
 -------------------------
 
-A study session on run-33r's tree database (seven threads): global route
+A study session on run-33r's tree database (``scripts/route_study.tcl``,
+seven threads, ``STUDY_ITER=50``, ``STUDY_DRT_END=1``): global route
 with 0.25 and 0.15 held back and up to 50 overflow iterations, then the
 detailed router without the stage's repairs and antenna diodes. Global
 route ended with no overflow:
